@@ -87,3 +87,70 @@ proc check_supply {} {
     fail "$open supply pins are not connected"
   }
 }
+
+# corners
+# Each corner reads the cell libraries of its own process corner. The SRAMs have a typical view only, which every
+# corner reads.
+proc read_corners {corners} {
+  global platform macro_masters
+  define_corners {*}$corners
+  foreach corner $corners {
+    set tag [string toupper $corner]
+    foreach {family date} {AO 211120 INVBUF 220122 OA 211120 SEQ 220123 SIMPLE 211120} {
+      foreach vt {LVT RVT SLVT} {
+        read_liberty -corner $corner [glob $platform/lib/NLDM/asap7sc7p5t_${family}_${vt}_${tag}_nldm_${date}.lib*]
+      }
+    }
+    foreach master $macro_masters {
+      read_liberty -corner $corner $platform/lib/NLDM/$master.lib
+    }
+  }
+}
+
+# timing report
+# Worst and total negative slack of a path group, and its number of endpoints.
+proc group_summary {group side corner} {
+  set ends [find_timing_paths -path_group $group -path_delay $side -scenes $corner -group_path_count 100000 \
+    -endpoint_path_count 1]
+  if {![llength $ends]} {
+    fail "path group $group has no paths"
+  }
+  set worst ""
+  set total 0.0
+  foreach end $ends {
+    set slack [sta::time_sta_ui [$end slack]]
+    if {$worst eq "" || $slack < $worst} {
+      set worst $slack
+    }
+    if {$slack < 0} {
+      set total [expr {$total + $slack}]
+    }
+  }
+  return [list $worst $total [llength $ends]]
+}
+
+# Writes reports/timing.txt (setup at SS and hold at FF for each path group, then the extra lines given) and the
+# five worst paths of each group.
+proc write_timing_summary {out_dir {extra {}}} {
+  set summary [open $out_dir/reports/timing.txt w]
+  puts $summary [format "%-8s %12s %12s %12s %12s %10s" group setup_wns_ps setup_tns_ps hold_wns_ps hold_tns_ps \
+    endpoints]
+  foreach group {enable taps clk} {
+    lassign [group_summary $group max ss] setup_worst setup_total endpoints
+    lassign [group_summary $group min ff] hold_worst hold_total
+    puts $summary [format "%-8s %12.1f %12.1f %12.1f %12.1f %10d" $group $setup_worst $setup_total \
+      $hold_worst $hold_total $endpoints]
+    report_checks -path_group $group -path_delay max -scenes ss -group_path_count 5 -fields {slew cap fanout} \
+      -digits 1 > $out_dir/reports/$group.setup.rpt
+    report_checks -path_group $group -path_delay min -scenes ff -group_path_count 5 -fields {slew cap fanout} \
+      -digits 1 > $out_dir/reports/$group.hold.rpt
+  }
+  if {[llength $extra]} {
+    puts $summary ""
+    foreach line $extra {
+      puts $summary $line
+    }
+  }
+  close $summary
+  puts [exec cat $out_dir/reports/timing.txt]
+}

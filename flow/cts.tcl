@@ -34,19 +34,8 @@ foreach {name layer left centre} $stubs {
 }
 
 # corners
-# Setup is repaired at SS and hold at FF in one session, and the tree is also judged at TT. The SRAMs have a
-# typical view only, which every corner reads.
-define_corners ss tt ff
-foreach {corner tag} {ss SS tt TT ff FF} {
-  foreach {family date} {AO 211120 INVBUF 220122 OA 211120 SEQ 220123 SIMPLE 211120} {
-    foreach vt {LVT RVT SLVT} {
-      read_liberty -corner $corner [glob $platform/lib/NLDM/asap7sc7p5t_${family}_${vt}_${tag}_nldm_${date}.lib*]
-    }
-  }
-  foreach master $macro_masters {
-    read_liberty -corner $corner $platform/lib/NLDM/$master.lib
-  }
-}
+# Setup is repaired at SS and hold at FF in one session, and the tree is also judged at TT.
+read_corners {ss tt ff}
 
 read_sdc $func_sdc
 check_constraints
@@ -200,7 +189,8 @@ proc clock_arrivals {pin} {
   }
   set arrivals {}
   dict for {corner values} $times {
-    dict set arrivals $corner [sta::time_sta_ui [expr {([tcl::mathfunc::min {*}$values] + [tcl::mathfunc::max {*}$values]) / 2}]]
+    set middle [expr {([tcl::mathfunc::min {*}$values] + [tcl::mathfunc::max {*}$values]) / 2}]
+    dict set arrivals $corner [sta::time_sta_ui $middle]
   }
   return $arrivals
 }
@@ -343,15 +333,16 @@ foreach corner {ss tt ff} {
     set earliest [tcl::mathfunc::min {*}$times]
     set latest [tcl::mathfunc::max {*}$times]
     set mean [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]
-    puts $skew_report [format "%-6s %-10s %6d %10.1f %10.1f %10.1f %10.1f" $corner $label [llength $times] $earliest $mean \
-      $latest [expr {$latest - $earliest}]]
+    puts $skew_report [format "%-6s %-10s %6d %10.1f %10.1f %10.1f %10.1f" $corner $label [llength $times] \
+      $earliest $mean $latest [expr {$latest - $earliest}]]
   }
 }
 puts $skew_report ""
 puts $skew_report [format "%-24s %8s %8s %8s" sram ss_ps tt_ps ff_ps]
 dict for {pin corners} $arrivals {
   if {[[[[sta::sta_to_db_pin $pin] getInst] getMaster] isBlock]} {
-    puts $skew_report [format "%-24s %8.1f %8.1f %8.1f" [get_full_name [$pin instance]] {*}[lmap corner {ss tt ff} {dict get $corners $corner}]]
+    set times [lmap corner {ss tt ff} {dict get $corners $corner}]
+    puts $skew_report [format "%-24s %8.1f %8.1f %8.1f" [get_full_name [$pin instance]] {*}$times]
   }
 }
 close $skew_report
@@ -376,45 +367,14 @@ puts $slew_report [format "clock_pin_slew_tt_max_ps %.1f %s" {*}[lindex [lsort -
 close $slew_report
 
 # timing report
-proc group_summary {group side corner} {
-  set ends [find_timing_paths -path_group $group -path_delay $side -scenes $corner -group_path_count 100000 \
-    -endpoint_path_count 1]
-  if {![llength $ends]} {
-    fail "path group $group has no paths"
-  }
-  set worst ""
-  set total 0.0
-  foreach end $ends {
-    set slack [sta::time_sta_ui [$end slack]]
-    if {$worst eq "" || $slack < $worst} {
-      set worst $slack
-    }
-    if {$slack < 0} {
-      set total [expr {$total + $slack}]
-    }
-  }
-  return [list $worst $total [llength $ends]]
-}
-
 # The shift paths are timed only while the scan enable is free, and the groups are then reported in the functional
 # mode.
-set shift_hold [tcl::mathfunc::min {*}[lmap end [find_timing_paths -path_delay min -scenes ff] {sta::time_sta_ui [$end slack]}]]
+set shift_hold [tcl::mathfunc::min {*}[lmap end [find_timing_paths -path_delay min -scenes ff] {
+  sta::time_sta_ui [$end slack]
+}]]
 set_case_analysis 0 [get_ports scan_en]
 
-set summary [open $out_dir/reports/timing.txt w]
-puts $summary [format "%-8s %12s %12s %12s %12s %10s" group setup_wns_ps setup_tns_ps hold_wns_ps hold_tns_ps endpoints]
-foreach group {enable taps clk} {
-  lassign [group_summary $group max ss] setup_worst setup_total endpoints
-  lassign [group_summary $group min ff] hold_worst hold_total
-  puts $summary [format "%-8s %12.1f %12.1f %12.1f %12.1f %10d" $group $setup_worst $setup_total $hold_worst $hold_total \
-    $endpoints]
-  report_checks -path_group $group -path_delay max -scenes ss -group_path_count 5 -fields {slew cap fanout} -digits 1 \
-    > $out_dir/reports/$group.setup.rpt
-  report_checks -path_group $group -path_delay min -scenes ff -group_path_count 5 -fields {slew cap fanout} -digits 1 \
-    > $out_dir/reports/$group.hold.rpt
-}
-puts $summary ""
-puts $summary [format "hold_wns_ps with scan_en free %.1f" $shift_hold]
+set extra [list [format "hold_wns_ps with scan_en free %.1f" $shift_hold]]
 foreach corner {ss tt ff} {
   set worst {}
   foreach side {max min} {
@@ -422,10 +382,9 @@ foreach corner {ss tt ff} {
       sta::time_sta_ui [$end slack]
     }]]
   }
-  puts $summary [format "%-4s setup_wns_ps %8.1f hold_wns_ps %8.1f" $corner {*}$worst]
+  lappend extra [format "%-4s setup_wns_ps %8.1f hold_wns_ps %8.1f" $corner {*}$worst]
 }
-close $summary
-puts [exec cat $out_dir/reports/timing.txt]
+write_timing_summary $out_dir $extra
 
 # cells
 set counts {}
@@ -445,6 +404,7 @@ puts $cell_report "cells [dict get $counts cells]"
 puts $cell_report "added [dict get $counts added]"
 puts $cell_report "clock_delay_buffers $inserted"
 foreach vt {L R SL} {
-  puts $cell_report [format "vt_%s %d %.1f%%" $vt [dict get $counts $vt] [expr {100.0 * [dict get $counts $vt] / [dict get $counts cells]}]]
+  set share [expr {100.0 * [dict get $counts $vt] / [dict get $counts cells]}]
+  puts $cell_report [format "vt_%s %d %.1f%%" $vt [dict get $counts $vt] $share]
 }
 close $cell_report

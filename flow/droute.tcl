@@ -14,8 +14,8 @@ if {![grt::have_routes]} {
 }
 
 # detailed route
-detailed_route -bottom_routing_layer M2 -top_routing_layer M7 -output_drc $out_dir/reports/drc.rpt \
-  -output_maze $out_dir/maze.log -drc_report_iter_step 10 -verbose 1
+set_routing_layers -signal M2-M7 -clock M4-M7
+detailed_route -output_drc $out_dir/reports/drc.rpt -drc_report_iter_step 10 -verbose 1
 
 # antennas
 # The ASAP7 technology LEF has no antenna rules and the library no diode, so there is nothing to repair and the
@@ -57,17 +57,7 @@ if {$violations} {
 }
 
 # routed timing
-define_corners ss ff
-foreach {corner tag} {ss SS ff FF} {
-  foreach {family date} {AO 211120 INVBUF 220122 OA 211120 SEQ 220123 SIMPLE 211120} {
-    foreach vt {LVT RVT SLVT} {
-      read_liberty -corner $corner [glob $platform/lib/NLDM/asap7sc7p5t_${family}_${vt}_${tag}_nldm_${date}.lib*]
-    }
-  }
-  foreach master $macro_masters {
-    read_liberty -corner $corner $platform/lib/NLDM/$master.lib
-  }
-}
+read_corners {ss ff}
 
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $platform/rcx_patterns.rules
@@ -83,37 +73,4 @@ foreach corner {ss ff} {
   read_spef -corner $corner $out_dir/nilgiri_itic.spef
 }
 
-proc group_summary {group side corner} {
-  set ends [find_timing_paths -path_group $group -path_delay $side -scenes $corner -group_path_count 100000 \
-    -endpoint_path_count 1]
-  if {![llength $ends]} {
-    fail "path group $group has no paths"
-  }
-  set worst ""
-  set total 0.0
-  foreach end $ends {
-    set slack [sta::time_sta_ui [$end slack]]
-    if {$worst eq "" || $slack < $worst} {
-      set worst $slack
-    }
-    if {$slack < 0} {
-      set total [expr {$total + $slack}]
-    }
-  }
-  return [list $worst $total [llength $ends]]
-}
-
-set summary [open $out_dir/reports/timing.txt w]
-puts $summary [format "%-8s %12s %12s %12s %12s %10s" group setup_wns_ps setup_tns_ps hold_wns_ps hold_tns_ps endpoints]
-foreach group {enable taps clk} {
-  lassign [group_summary $group max ss] setup_worst setup_total endpoints
-  lassign [group_summary $group min ff] hold_worst hold_total
-  puts $summary [format "%-8s %12.1f %12.1f %12.1f %12.1f %10d" $group $setup_worst $setup_total $hold_worst $hold_total \
-    $endpoints]
-  report_checks -path_group $group -path_delay max -scenes ss -group_path_count 5 -fields {slew cap fanout} -digits 1 \
-    > $out_dir/reports/$group.setup.rpt
-  report_checks -path_group $group -path_delay min -scenes ff -group_path_count 5 -fields {slew cap fanout} -digits 1 \
-    > $out_dir/reports/$group.hold.rpt
-}
-close $summary
-puts [exec cat $out_dir/reports/timing.txt]
+write_timing_summary $out_dir

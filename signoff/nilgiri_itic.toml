@@ -24,3 +24,12 @@ name = "fakeram7_256x34"
 [[macro]]
 name = "fakeram7_64x256"
 model = ["tb/models/fakeram7_64x256.v"]
+
+# scan
+# The RTL declares the scan ports, ties scan_out low and leaves scan_in unread. The flow swaps the flops for scan
+# flops after placement and stitches them into 16 chains, so the functional comparison holds scan_en low.
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops and their 16 chains are added after placement"
