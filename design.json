@@ -43,7 +43,9 @@
       "+test=stalls +seed=2",
       "+test=stalls +seed=3",
       "+test=reset",
-      "+test=config"
+      "+test=config",
+      "+test=edges",
+      "+test=cuts"
     ]
   },
   "spec": "doc/interface.rst",

@@ -60,8 +60,14 @@ The tracks are synthetic. Random bits pass through the target, the other track's
      - 64, 96, 32, 8
      - 820 and -840, beyond the tap range
      - 2.2
+   * - 2T edges
+     - 16, 16, 0, 0
+     - 300 and -300, alternating in sign, one track only
+     - 1.0, none on the quiet track near the segment edges
 
 The tap-memory entries hold a fraction of the channel's crosstalk taps (0.3 to 0.7), so that adaptation has work to do. The strong channel drives the accumulators into saturation with step exponent 0, and an entry holding its taps with the wrong sign drives the cancelled samples into saturation. Every header carries random values in the bits that its opcode does not use.
+
+The 2T-edge channel of the ``edges`` run has a (1 + D) target, which answers the 2T pattern (alternating bits) with zero samples. In each window one track, the quiet one, carries the 2T pattern without noise across the segment edges of both lane counts (samples 2,816, 4,224 and 5,632), from warm-up offset -26 to own offset 40, after two equal bits at offsets -28 and -27. The detector of the later segment can then take the phase of the pattern only from the first samples of its warm-up, which lie in the first sample word that its pass reads. The other track receives crosstalk from the quiet track, and the window's entry holds that response for it and zero taps for the quiet track, with adaptation off. Its cancelled samples therefore show the decisions of the quiet track near each edge. The generator asserts with the model that clearing warm-up offsets -32 to -27 changes some of the first 25 own decisions after every edge at both lane counts.
 
 Each run reads three files named after it, each holding one 96-bit word per line for ``$readmemh``: the input beats (``_in.hex``), the expected output beats (``_out.hex``) and the plan (``_plan.hex``). The first plan line holds the number of phases, the input and output totals, the number of windows plus one (which sets the watchdog) and an optional repeated beat. Each further line describes one phase.
 
@@ -85,8 +91,10 @@ Each run reads three files named after it, each holding one 96-bit word per line
      - reset length in cycles
    * - 88
      - the reset cuts an output frame
+   * - 89
+     - the reset cuts a tap write whose data beats have all been taken, and may find its entry already written
 
-A phase that ends in a reset expects only the outputs of the packets before the packet that the reset cuts. When the reset cuts an output frame, the expected stream also holds that whole frame, and the bench checks the part it receives. The model starts the next phase from reset with the tap memory as it was before the cut packet, because no cut packet writes the tap memory.
+A phase that ends in a reset expects only the outputs of the packets before the packet that the reset cuts. When the reset cuts an output frame, the expected stream also holds that whole frame, and the bench checks the part it receives. The model starts the next phase from reset with the tap memory as it was before the cut packet. When bit 89 is set, the next phase starts with a read-back of the entry, for which the expected stream holds the old entry and the bench also accepts the data beats of the cut tap write, with bits 95:64 of the third beat zero. The packet after the read-back rewrites the entry, so the model and the block agree again from there on.
 
 Testbench
 ---------
@@ -119,6 +127,12 @@ The driver offers the input beats in order. A beat stays on ``rb_data`` with ``r
      - the parser is idle, so it must be a header
    * - completeness
      - at the end every expected beat has been received and every input beat taken, and 400 idle cycles bring no further beat
+   * - window length
+     - in ``workload``, exactly 4 (S + 78) + 2,133 cycles between the third and fourth window-header transfers, which is 13,709 at ``LANES`` = 3 and 19,341 at ``LANES`` = 2
+   * - tap write cut by a reset
+     - the read-back after it shows the old entry or the written one. Over the phases of a run, whose reset delays grow, it never shows the old entry after a shorter delay has shown the written one, and both outcomes occur
+
+The pass is not visible at the ports, so its length is checked through the window. The block specification gives a pass length of S + 78 cycles and a window of 13,709 cycles at full rate at ``LANES`` = 3. Of these, 2,133 cycles are load, unload, save and the next header, which do not depend on ``LANES``. A pass that is one cycle longer makes the window 4 cycles longer.
 
 A run fails on the first of these conditions with a line that gives the cycle, and it prints the first eight failures and stops at twenty. The last line is ``BENCH PASS`` or ``BENCH FAIL``. A watchdog fails the run after 40,000 cycles without a transfer on either port, or after 60,000 cycles for each window of the run plus 20,000.
 
@@ -136,7 +150,7 @@ Runs
      - checks and review findings covered
    * - ``+test=workload``
      - Both ports at full rate. A configuration with adaptation and save on, one tap write and four back-to-back saving windows on entry {2, 5}, each window starting from the taps that the previous one saved.
-     - Bit-exact output of four windows with adapting and saved taps, and ``FIGURE window_cycles``, the cycles between the third and fourth window-header transfers (N1, R1). The run also gives the switching activity for power.
+     - Bit-exact output of four windows with adapting and saved taps, and ``FIGURE window_cycles``, the cycles between the third and fourth window-header transfers, which must equal the specified window length (N1, R1). The run also gives the switching activity for power.
    * - ``+test=stalls +seed=1`` (2, 3)
      - Random input gaps (55% none, 25% one cycle, up to 400 cycles) and output stalls (single cycles, short bursts, and up to 800 cycles), with random data on ``rb_data`` between beats. Configuration, tap writes and reads, two windows on entries {1, 4} and {6, 2} with different channels and steps, a saving window read back, a save flag without save enable, bad beats, and a rewrite of an entry read back.
      - No sample lost or repeated across all packet kinds, output hold under single-cycle and long stalls (R2), all four passes under stalls (R1).
@@ -146,6 +160,12 @@ Runs
    * - ``+test=config``
      - Full rate. Bad sync word, bad check and opcodes 0, 5, 9 and 15 before any packet, tap writes of all 64 entries (some data beats equal to valid headers, and random bits 95:64 in the third beat) and reads of all 64 in random order. Three windows on entries {6, 3}, {1, 6} and {4, 0} whose neighbours hold random data: save flag and save enable set with step 4 (with sample beats equal to valid headers), save flag without save enable with step 0 into saturation, save enable without save flag with adaptation off and saturating cancelled samples. 65,536 bad beats before the last window.
      - Header decoding and the dropped-beat count (R3), head and zone selection, tap-memory data and spare bits, the saved entry read back against the model with spare bits zero, the dropped-beat count held at FFFF.
+   * - ``+test=edges``
+     - Full rate. A configuration with adaptation and save off, then two windows of the 2T-edge channel on entries {7, 1} and {0, 6}. Track B is quiet in the first window and track A in the second, with opposite phases of the pattern.
+     - The warm-up of every segment after the first, from the word read in the preamble, decides the first own decisions after its edge, and the other track's cancelled samples follow them.
+   * - ``+test=cuts``
+     - Full rate, on entry {5, 2}. A tap write and a read-back whose response a reset cuts after two beats, then twelve phases, each with a read-back, a tap write, a second read-back, three dropped beats and a tap write that a reset of one cycle cuts 0 to 11 cycles after its trigger (the last data beat taken and the second response received). A last read-back ends the run.
+     - A reset never lets through a tap write that it cuts and never undoes one already written, so the outcome changes once over the sweep. On the RTL, delays 0 to 3 lose the write and 4 to 11 let it through.
 
 The same runs at ``LANES`` = 2 check the segment layout of that lane count against the model (R1, R5).
 
@@ -161,7 +181,7 @@ Commands
    * - ``make cases``
      - regenerates ``tests/cases`` (about 30 s)
    * - ``make sim``
-     - builds ``itic_tb`` under ``build/sim/lanes3`` from ``rtl/*.v`` and the models in ``tb/models``, runs the six runs and prints each verdict, and fails if any run fails
+     - builds ``itic_tb`` under ``build/sim/lanes3`` from ``rtl/*.v`` and the models in ``tb/models``, runs the eight runs and prints each verdict, and fails if any run fails
    * - ``make sim-lanes2``
      - the same for ``itic_tb_lanes2`` under ``build/sim/lanes2``
    * - ``python3 model/itic_model.py``
@@ -172,7 +192,7 @@ Each run's log is ``build/sim/lanes3/test=NAME.log``. A run passes when its last
 Results
 -------
 
-All runs pass on the RTL at both lane counts. Times are wall-clock seconds of one run on one thread.
+All runs pass on the RTL at both lane counts. Times are wall-clock seconds of one run on one thread, about 5.6 s for all runs at ``LANES`` = 3.
 
 .. list-table::
    :header-rows: 1
@@ -184,37 +204,47 @@ All runs pass on the RTL at both lane counts. Times are wall-clock seconds of on
      - cycles, 2 lanes
      - seconds, 2 lanes
    * - ``workload``
-     - 55,253
-     - 0.8
-     - 77,781
+     - 55,254
+     - 1.1
+     - 77,782
      - 0.8
    * - ``stalls`` seed 1
-     - 35,318
+     - 35,586
+     - 0.5
+     - 46,938
      - 0.6
-     - 46,927
-     - 1.0
    * - ``stalls`` seed 2
-     - 35,404
-     - 0.7
-     - 45,758
+     - 35,405
      - 0.5
+     - 47,104
+     - 0.7
    * - ``stalls`` seed 3
-     - 34,787
-     - 0.8
-     - 46,343
-     - 0.7
-   * - ``reset``
-     - 30,945
+     - 35,862
      - 0.5
-     - 42,166
-     - 0.6
+     - 45,408
+     - 0.5
+   * - ``reset``
+     - 30,949
+     - 0.4
+     - 42,171
+     - 0.5
    * - ``config``
-     - 107,912
-     - 1.9
-     - 124,808
+     - 107,913
      - 1.2
+     - 124,809
+     - 1.1
+   * - ``edges``
+     - 27,841
+     - 0.4
+     - 39,105
+     - 0.4
+   * - ``cuts``
+     - 841
+     - 0.02
+     - 841
+     - 0.02
 
-``FIGURE window_cycles`` is 13,709 at ``LANES`` = 3, within the 14,100 of the specification, and 19,341 at ``LANES`` = 2.
+``FIGURE window_cycles`` is 13,709 at ``LANES`` = 3, within the 14,100 of the specification, and 19,341 at ``LANES`` = 2, both equal to the window length that the bench expects.
 
 Readings of the interface specification
 ---------------------------------------
@@ -226,6 +256,7 @@ Where the interface specification allows more than one reading, the model takes 
 * The window header holds the head below the zone, while the entry index is {head, zone}. The entry of a window is therefore not bits 41:36 of its header, unlike the tap write and tap read.
 * The retry buffer is taken to restart with the block. During a reset the bench changes the offered beat to the first beat of the next phase, even when the beat offered before had not transferred.
 * The first window-header interval after idle covers only the load (1,057 cycles), because the next header is taken into the input buffer. The figure is therefore taken in steady state, between the third and fourth headers.
+* A tap write is in progress until its entry is written, in a cycle that neither specification gives, so a reset shortly after its last data beat may find the entry written or not. Since a reset cannot undo a write and lets none through after it, the outcome over a sweep of reset delays with the same traffic changes at most once, from lost to written.
 
 Known weaknesses
 ----------------
@@ -238,26 +269,31 @@ Known weaknesses
 * The unknown-value checks mean something only in a four-state simulator, since Verilator has two states.
 * The three stall runs share one case and differ only in traffic. The reset points are placed by beat counts and one fixed delay, not at random.
 * The registered-output check looks at one point, a quarter period after the falling edge.
+* The window length is checked only in ``workload``, at full rate. Windows under stalls, after idle periods or after other packets are not timed.
+* Idle periods between windows are not varied. Only ``config`` has a long one, the 65,536 dropped beats before its last window.
+* The ``cuts`` sweep covers tap writes only, at full rate, and starts one edge after its trigger. A reset sampled at the edge at which the last data beat of a tap write transfers, which the interface specification defines as losing it, is not run.
 * The model, the generator and the bench come from one reading of the interface specification. The scalar cross-check shares that reading.
 
 Mutant survivors
 ----------------
 
-The sign-off mutant check passes its bars (26 of 30 over all modules, 14 of 20 in control logic), with these survivors in the latest draw. None has a better test yet.
+The sign-off mutant check passes its bars. Its latest draw, without the ``edges`` and ``cuts`` runs, left the six survivors below, with 27 of 30 caught over all modules and 17 of 20 in control logic. With those two runs, 28 of 30 and 18 of 20 are caught, and four survivors remain. Three of them cannot change an output under legal inputs. The fourth shows only after an idle period that matches an internal counter, which no document defines.
 
 .. list-table::
    :header-rows: 1
-   :widths: 40 60
+   :widths: 35 65
 
    * - mutant
-     - why no run catches it
-   * - a lane's read-request condition stuck at 0 in the logic of ``lane_select``, for lane 0
-     - the default lane number is already 0, so the mutant changes nothing; the proof did not finish on the full design
-   * - bit 1 of a preamble word index stuck at 1 (word 134 read for 132)
-     - only warm-up samples of lane 1 change, and the detector's paths merge before its own offsets on the bench's channels; a window whose warm-up decides the first own decisions (ties at the segment edges) would show it
-   * - ``gradient_on`` stuck at 1 in the last lane
-     - the last lane's tail lies outside the window, where every gradient is zero
+     - run that catches it, or why none can
+   * - bit 1 of the preamble word index stuck at 1 in track B (Yosys codes the index in two bits, so lane 2 reads word 398 for its first word 266)
+     - ``edges``. Lane 2 of track B takes its first warm-up samples from the wrong word and decides the first own decisions after sample 5,632 in the wrong phase, so the cancelled samples of track A there differ from the model (output beat 704 on).
+   * - ``~rst_q`` stuck at 1 in the tap-memory enable of the sequencer, so only the first reset register holds a tap write off
+     - ``cuts``. The tap write cut with reset delay 2 is written and the one with delay 3 is lost, and the bench fails on the second.
+   * - a lane's read-request condition stuck at 0 in the logic of ``lane_select`` of track B, for lane 0
+     - None can. With the condition false, ``lane_select`` keeps the value set before it in the same block, which is 0 except in a preamble read. Preamble reads are issued in cycles 0 and 1 of a pass, and lane 0 requests words only from cycle 48 on, so the value is always 0, the number of lane 0. The proof did not finish on the full design.
+   * - ``gradient_on`` stuck at 1 in the last lane of track A
+     - None can. The lane then adds a gradient term in every enabled cycle while adapting, not only at its own offsets. Every block sum restarts from zero in cycle 69 + 8q, and the LMS unit takes it only in cycle 77 + 8q for q = 0 to S/8 - 1, so the terms added before cycle 69 or after cycle S + 68 never reach a sum that is taken. This holds in every lane, whatever the tail samples.
    * - ``done_a_seen`` stuck at 1 in the sequencer
-     - both tracks finish every pass in the same cycle, so waiting for one is the same as waiting for both
-   * - one bit of the pass-end cycle constant inverted in track B
-     - the pass ends one cycle later; the window takes 4 more cycles, which the bench reports in ``FIGURE window_cycles`` but does not bound this tightly
+     - None can. The two tracks are instances of one module with the same control inputs (reset, enable, pass start and number, load and unload strobes), and their pass-done pulse depends on control state only, never on samples, taps or decisions. Both pulse in the same cycle of every pass, also with input gaps, output stalls or a reset in mid-pass, so waiting for track B alone is the same as waiting for both.
+   * - bit 0 of the constant that ``running`` takes at the end of a pass inverted in track B, so that it stays set
+     - None of the runs. The pass does not get longer, since track B still pulses pass done in the same cycle as track A, and the window stays at 13,709 cycles with the mutant. The cycle counter of track B runs on after the pass and wraps after 8,192 enabled cycles, and track B then repeats the preamble reads of a pass. Such a read changes an output only when it meets a load write to the same sample macro, which it drops. That needs an idle period before a window that matches the counter (5 of the 12 lengths from 3,500 to 3,511 dropped beats between two windows show it). No document defines the counter, so no run is built on it.

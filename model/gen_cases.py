@@ -52,6 +52,14 @@ NARROW = Channel([24, 40, 16, 4],
 STRONG = Channel([64, 96, 32, 8],
                  [[10, 30, 90, 250, 700, 820, 400, 120, 40, 10], [0, -20, -60, -200, -600, -840, -380, -90, -30, 0]], 2.2)
 
+# segment edges
+# A (1 + D) target answers the 2T pattern with zero samples, so at an edge that falls inside the pattern the
+# detector of the later segment can take its phase only from the samples of its warm-up that come before it.
+# The other track's crosstalk response alternates in sign, so its cancelled samples show that phase.
+EDGE_TARGET = [16, 16, 0, 0]
+EDGE_CROSSTALK = [10, -30, 60, -150, 300, -300, 150, -60, 30, -10]
+EDGES = (2816, 4224, 5632)  # at LANES = 3 and 2
+
 
 # packets
 
@@ -104,15 +112,17 @@ def bad_beats(rng):
 
 class Phase:
     """packets, and optionally a reset once cut_input beats of packet cut_packet are taken and
-    cut_output beats of its response are received"""
+    cut_output beats of its response are received; with may_land, the cut packet is a tap write that
+    the reset may find already written"""
 
-    def __init__(self, packets, cut_packet=None, cut_input=0, cut_output=0, length=1, delay=0):
+    def __init__(self, packets, cut_packet=None, cut_input=0, cut_output=0, length=1, delay=0, may_land=False):
         self.packets = packets
         self.cut_packet = cut_packet
         self.cut_input = cut_input
         self.cut_output = cut_output
         self.length = length
         self.delay = delay
+        self.may_land = may_land
 
 
 class Repeat(list):
@@ -159,7 +169,7 @@ def build(phases, lanes):
                 repeat_index = len(inputs) + 1
                 repeat_count = packet.count // 16
             inputs += packet
-        flags = 1 if phase.cut_output else 0
+        flags = (1 if phase.cut_output else 0) | (2 if phase.may_land else 0)
         plan.append(len(inputs) | len(outputs) << 16 | first_input << 32 | first_output << 48
                     | delay << 64 | length << 80 | flags << 88)
     windows = sum(1 for beat in inputs if model.header_opcode(beat) == model.OP_WINDOW)
@@ -243,6 +253,75 @@ def reset(rng):
     return phases
 
 
+def edge_window(rng, quiet, phase):
+    """samples whose track quiet holds the 2T pattern, without noise, across every segment edge of both lane
+    counts, from warm-up offset -26 to own offset 40; the two equal bits before it set its phase"""
+    bits = rng.integers(0, 2, (2, model.SAMPLES))
+    noisy = np.ones((2, model.SAMPLES), dtype=bool)
+    for edge in EDGES:
+        bits[quiet, edge - 28:edge - 26] = phase
+        bits[quiet, edge - 26:edge + 41] = (phase + 1 + np.arange(67)) % 2
+        noisy[quiet, edge - 40:edge + 48] = False
+    symbols = 2 * bits - 1
+    padded = np.zeros((2, model.SAMPLES + 16))
+    padded[:, 8:8 + model.SAMPLES] = symbols
+    signal = np.zeros((2, model.SAMPLES))
+    for t in range(2):
+        for i in range(4):
+            signal[t] += EDGE_TARGET[i] / 8 * padded[t, 8 - i:8 - i + model.SAMPLES]
+    for j in range(model.TAPS):
+        shift = j - 5
+        signal[1 - quiet] += EDGE_CROSSTALK[j] / 512 * padded[quiet, 8 + shift:8 + shift + model.SAMPLES]
+    signal += np.where(noisy, rng.normal(0.0, 1.0, signal.shape), 0.0)
+    samples = np.clip(np.floor(signal + 0.5), -32, 31).astype(np.int64)
+
+    # the first own decisions after every edge must change when the warm-up before the pattern is cleared
+    taps = np.zeros((2, model.TAPS), dtype=np.int64)
+    for lanes in (3, 2):
+        span = model.SAMPLES // lanes
+        cleared = samples.copy()
+        for lane in range(1, lanes):
+            cleared[quiet, lane * span - 32:lane * span - 26] = 0
+        normal, _ = model.Detection(samples, taps, EDGE_TARGET, lanes, 0, 8).run_pass(None, False)
+        changed, _ = model.Detection(cleared, taps, EDGE_TARGET, lanes, 0, 8).run_pass(None, False)
+        for lane in range(1, lanes):
+            first = slice(lane * span, lane * span + 25)
+            assert (normal[quiet, first] == bits[quiet, first]).all()
+            assert (changed[quiet, first] != normal[quiet, first]).any()
+    return samples
+
+
+def edges(rng):
+    packets = [config(rng, 8, 0, 0)]
+    for index, quiet, phase in ((entry_index(7, 1), 1, 0), (entry_index(0, 6), 0, 1)):
+        taps = np.zeros((2, model.TAPS), dtype=np.int64)
+        taps[1 - quiet] = EDGE_CROSSTALK
+        packets += [tap_write(rng, index, model.pack_entry(taps, EDGE_TARGET)),
+                    window(rng, index, 0, edge_window(rng, quiet, phase))]
+    return [Phase(packets)]
+
+
+def cuts(rng):
+    index = entry_index(5, 2)
+
+    # a cut read-back ends the first phase, so that every phase of the sweep starts the same way
+    packets = [tap_write(rng, index, random_bits(rng, 256)), tap_read(rng, index)]
+    phases = [Phase(packets, 1, cut_input=1, cut_output=2)]
+
+    # The first read-back shows whether the tap write cut before it was written, and the second one that
+    # the entry holds the new data before the next tap write is cut. The dropped beats hold the cut tap
+    # write back until after the second response, so that the reset delays straddle its write.
+    for delay in range(12):
+        packets = [tap_read(rng, index),
+                   tap_write(rng, index, random_bits(rng, 256)),
+                   tap_read(rng, index),
+                   [0], [0], [0],
+                   tap_write(rng, index, random_bits(rng, 256))]
+        phases.append(Phase(packets, 6, cut_input=4, delay=delay, may_land=True))
+    phases.append(Phase([tap_read(rng, index)]))
+    return phases
+
+
 def configuration(rng):
     first = entry_index(6, 3)
     second = entry_index(1, 6)
@@ -288,7 +367,8 @@ def configuration(rng):
     return [Phase(packets)]
 
 
-RUNS = {"workload": workload, "stalls": stalls, "reset": reset, "config": configuration}
+RUNS = {"workload": workload, "stalls": stalls, "reset": reset, "config": configuration, "edges": edges,
+        "cuts": cuts}
 
 
 def write_hex(path, words):

@@ -6,6 +6,10 @@
   localparam int PROGRESS_LIMIT = 40000;
   localparam int CYCLES_PER_WINDOW = 60000;
 
+  // A window at full rate takes four passes of S + 78 cycles and 2,133 cycles of load, unload, save and
+  // header, which do not depend on LANES.
+  localparam int WINDOW_CYCLES = 4 * (8448 / LANES + 78) + 2133;
+
   logic clk = 1'b0;
   logic rst_n = 1'b0;
   logic rb_valid = 1'b0;
@@ -47,6 +51,7 @@
   int trigger_delay;
   int reset_length;
   bit cut_expected;
+  bit may_land;
 
   // state
   longint cycle;
@@ -72,6 +77,17 @@
   int unsigned random_state;
   longint header_cycles [$];
   int window_frames;
+
+  // read-back of a tap write that a reset may have cut after it was written
+  int packet_opcode;
+  logic [95:0] write_beats [3];
+  logic [95:0] landed_beats [3];
+  bit choice_open;
+  int choice_start;
+  int choice_delay;
+  bit choice_landed;
+  int lost_count;
+  int landed_count;
 
   function automatic int header_opcode(input logic [95:0] beat);
     logic [15:0] folded;
@@ -124,6 +140,7 @@
     trigger_delay = int'(line[79:64]);
     reset_length = int'(line[87:80]);
     cut_expected = line[88];
+    may_land = line[89];
     reset_planned = trigger_in != 32'hFFFF;
     triggered = 1'b0;
     delay_count = 0;
@@ -167,6 +184,36 @@
     return 300 + int'(draw(500));
   endfunction
 
+  // A reset that comes later than one that let a tap write through must let it through too. The first data
+  // beat of the read-back decides between the old entry and the written one.
+  task automatic check_choice(input logic [95:0] beat);
+    int index;
+    logic [95:0] expected;
+    string outcome;
+    index = out_ptr - choice_start;
+    if (index == 0) begin
+      choice_landed = beat !== out_beats[out_ptr] && beat === landed_beats[0];
+      outcome = choice_landed ? "written" : "lost";
+      $display("tap write cut with reset delay %0d: %s", choice_delay, outcome);
+      if (choice_landed) begin
+        landed_count++;
+      end else if (beat !== out_beats[out_ptr]) begin
+        fail($sformatf("output beat %0d is %h, neither the old entry %h nor the written one %h", out_ptr, beat,
+                       out_beats[out_ptr], landed_beats[0]));
+      end else begin
+        lost_count++;
+        if (landed_count != 0)
+          fail($sformatf("tap write cut with reset delay %0d was lost, a shorter delay let one through",
+                         choice_delay));
+      end
+    end
+    expected = choice_landed ? landed_beats[index] : out_beats[out_ptr];
+    if (index != 0 && beat !== expected)
+      fail($sformatf("output beat %0d is %h, expected %h", out_ptr, beat, expected));
+    if (index == 2)
+      choice_open = 1'b0;
+  endtask
+
   // receiver
   task automatic receive(input logic [95:0] beat);
     int opcode;
@@ -182,6 +229,8 @@
     frame_open = frame_left != 0;
     if (out_ptr >= phase_out_end) begin
       fail($sformatf("unexpected output beat %h", beat));
+    end else if (choice_open && out_ptr >= choice_start) begin
+      check_choice(beat);
     end else if (beat !== out_beats[out_ptr]) begin
       fail($sformatf("output beat %0d is %h, expected %h", out_ptr, beat, out_beats[out_ptr]));
     end
@@ -194,9 +243,12 @@
     if (in_packet_left == 0) begin
       opcode = header_opcode(beat);
       in_packet_left = data_beats(opcode);
+      packet_opcode = opcode;
       if (opcode == 1)
         header_cycles.push_back(cycle);
     end else begin
+      if (packet_opcode == 3)
+        write_beats[3 - in_packet_left] = beat;
       in_packet_left--;
     end
     if (in_ptr == repeat_index && repeat_left > 0)
@@ -214,6 +266,14 @@
       fail("the output frame finished before the reset that should cut it");
     if (!cut_expected && out_ptr != phase_out_end)
       fail($sformatf("reset with %0d output beats missing", phase_out_end - out_ptr));
+    if (may_land) begin
+      landed_beats[0] = write_beats[0];
+      landed_beats[1] = write_beats[1];
+      landed_beats[2] = {32'd0, write_beats[2][63:0]};
+      choice_open = 1'b1;
+      choice_start = phase_out_end + 1;
+      choice_delay = trigger_delay;
+    end
     out_ptr = phase_out_end;
     in_ptr = phase_in_end;
     in_packet_left = 0;
@@ -324,6 +384,9 @@
       fail($sformatf("%0d of %0d output beats received", out_ptr, out_total));
     if (in_ptr != in_total)
       fail($sformatf("%0d of %0d input beats sent", in_ptr, in_total));
+    if (lost_count + landed_count != 0 && (lost_count == 0 || landed_count == 0))
+      fail($sformatf("the %0d cut tap writes were all %s", lost_count + landed_count,
+                     landed_count == 0 ? "lost" : "written"));
     $display("run %s: %0d input beats, %0d output beats, %0d window frames, %0d cycles", test_name,
              in_ptr, out_ptr, window_frames, cycle);
     if (test_name == "workload") begin
@@ -334,6 +397,8 @@
       end else begin
         interval = header_cycles[header_cycles.size() - 1] - header_cycles[header_cycles.size() - 2];
         $display("FIGURE window_cycles %0d", interval);
+        if (interval != WINDOW_CYCLES)
+          fail($sformatf("window of %0d cycles, expected %0d", interval, WINDOW_CYCLES));
       end
     end
     if (errors != 0)
@@ -353,7 +418,8 @@
     {cycle, last_progress, errors, in_ptr, out_ptr, gap_left, delay_count} = '0;
     {offering, triggered, seen_reset, hold_pending, frame_open} = '0;
     {low_history, held_data, frame_left, in_packet_left, ready_state, ready_left} = '0;
-    window_frames = 0;
+    {window_frames, packet_opcode, choice_open, choice_start, choice_delay, choice_landed} = '0;
+    {lost_count, landed_count} = '0;
     tail = 0;
 
     if (!$value$plusargs("test=%s", test_name))
@@ -367,7 +433,7 @@
       random_state = 1;
 
     case (test_name)
-      "workload", "config": ;
+      "workload", "config", "edges", "cuts": ;
       "stalls": begin
         input_gaps = 1'b1;
         output_stalls = 1'b1;

@@ -2,6 +2,7 @@ module itic_tb;
   timeunit 1ns;
   timeprecision 1ps;
 
+  localparam int LANES = 3;
   localparam string CASES = "tests/cases/lanes3";
 
   `include "tb/itic_bench.svh"

@@ -2,11 +2,12 @@ module itic_tb_lanes2;
   timeunit 1ns;
   timeprecision 1ps;
 
+  localparam int LANES = 2;
   localparam string CASES = "tests/cases/lanes2";
 
   `include "tb/itic_bench.svh"
 
-  nilgiri_itic #(.LANES(2)) dut (
+  nilgiri_itic #(.LANES(LANES)) dut (
     .clk      (clk),
     .rst_n    (rst_n),
     .rb_valid (rb_valid),

@@ -3,7 +3,8 @@ SIM_RTL := $(wildcard rtl/*.v)
 SIM_MODELS := tb/models/fakeram_256x128.v tb/models/fakeram7_256x34.v tb/models/fakeram7_64x256.v \
               tb/models/ICGx1_ASAP7_75t_R.v
 SIM_BENCH := tb/itic_bench.svh
-SIM_RUNS := +test=workload +test=stalls,+seed=1 +test=stalls,+seed=2 +test=stalls,+seed=3 +test=reset +test=config
+SIM_RUNS := +test=workload +test=stalls,+seed=1 +test=stalls,+seed=2 +test=stalls,+seed=3 +test=reset +test=config \
+            +test=edges +test=cuts
 SIM_FLAGS := --binary --timing -j 4 -Wno-fatal --timescale 1ns/1ps
 
 .PHONY: cases sim sim-lanes2 sim-check
