@@ -45,7 +45,8 @@
       "+test=reset",
       "+test=config",
       "+test=edges",
-      "+test=cuts"
+      "+test=cuts",
+      "+test=idle"
     ]
   },
   "spec": "doc/interface.rst",

@@ -69,7 +69,7 @@ The tap-memory entries hold a fraction of the channel's crosstalk taps (0.3 to 0
 
 The 2T-edge channel of the ``edges`` run has a (1 + D) target, which answers the 2T pattern (alternating bits) with zero samples. In each window one track, the quiet one, carries the 2T pattern without noise across the segment edges of both lane counts (samples 2,816, 4,224 and 5,632), from warm-up offset -26 to own offset 40, after two equal bits at offsets -28 and -27. The detector of the later segment can then take the phase of the pattern only from the first samples of its warm-up, which lie in the first sample word that its pass reads. The other track receives crosstalk from the quiet track, and the window's entry holds that response for it and zero taps for the quiet track, with adaptation off. Its cancelled samples therefore show the decisions of the quiet track near each edge. The generator asserts with the model that clearing warm-up offsets -32 to -27 changes some of the first 25 own decisions after every edge at both lane counts.
 
-Each run reads three files named after it, each holding one 96-bit word per line for ``$readmemh``: the input beats (``_in.hex``), the expected output beats (``_out.hex``) and the plan (``_plan.hex``). The first plan line holds the number of phases, the input and output totals, the number of windows plus one (which sets the watchdog) and an optional repeated beat. Each further line describes one phase.
+Each run reads three files named after it, each holding one 96-bit word per line for ``$readmemh``: the input beats (``_in.hex``), the expected output beats (``_out.hex``) and the plan (``_plan.hex``). The first plan line holds the number of phases, the input and output totals, the number of windows plus one (which sets the watchdog) and an optional repeated beat. The lines that follow describe one phase each.
 
 .. list-table:: Phase line of the plan
    :header-rows: 1
@@ -96,6 +96,27 @@ Each run reads three files named after it, each holding one 96-bit word per line
 
 A phase that ends in a reset expects only the outputs of the packets before the packet that the reset cuts. When the reset cuts an output frame, the expected stream also holds that whole frame, and the bench checks the part it receives. The model starts the next phase from reset with the tap memory as it was before the cut packet. When bit 89 is set, the next phase starts with a read-back of the entry, for which the expected stream holds the old entry and the bench also accepts the data beats of the cut tap write, with bits 95:64 of the third beat zero. The packet after the read-back rewrites the entry, so the model and the block agree again from there on.
 
+The lines after the last phase line describe idle periods, in the order of their input beats, and a zero line ends them.
+
+.. list-table:: Idle line of the plan
+   :header-rows: 1
+   :widths: 15 85
+
+   * - bits
+     - field
+   * - 15:0
+     - the input beat that the idle period comes before
+   * - 31:16
+     - output beats that must have been received before the cycles of bits 47:32 start
+   * - 47:32
+     - cycles with ``rb_valid`` low, counted from the edge at which the last of those output beats transfers
+   * - 63:48
+     - number of times the beat is sent, 1 when it is not repeated
+   * - 64
+     - output stalls from the transfer of the beat before it until the last transfer of this beat
+
+The ``idle`` run uses two kinds of idle period. Cycles with ``rb_valid`` low are counted from the status beat of the window before. Dropped beats are one bad beat sent many times and offered as soon as the last sample beat of the window before has transferred, so the block takes them only after that window and its tap save have finished.
+
 Testbench
 ---------
 
@@ -103,7 +124,7 @@ Testbench
 
 The clock period is read from ``+period_ns`` (1 ns by default). Inputs change on the falling edge, and outputs are sampled at the rising edge, where a transfer takes place when valid and ready are both high. Every run starts with a power-up reset of five cycles, and from the first edge at which the reset is sampled the port checks below are applied in every cycle.
 
-The driver offers the input beats in order. A beat stays on ``rb_data`` with ``rb_valid`` high until it transfers, and gaps are inserted only between beats. The receiver model holds a frame parser. While idle it takes the next beat as a header, which must be a window or tap-read header, and it then expects 1,057 or 3 more beats. It returns to idle at every rising edge at which it samples ``sd_abort`` high, and never on ``rst_n``. Every received beat is compared with the next expected beat, and a beat beyond the expected stream of the phase fails.
+The driver offers the input beats in order. A beat stays on ``rb_data`` with ``rb_valid`` high until it transfers, and gaps and the idle periods of the plan are inserted only between beats. The receiver model holds a frame parser. While idle it takes the next beat as a header, which must be a window or tap-read header, and it then expects 1,057 or 3 more beats. It returns to idle at every rising edge at which it samples ``sd_abort`` high, and never on ``rst_n``. Every received beat is compared with the next expected beat, and a beat beyond the expected stream of the phase fails.
 
 .. list-table:: Port checks
    :header-rows: 1
@@ -129,6 +150,8 @@ The driver offers the input beats in order. A beat stays on ``rb_data`` with ``r
      - at the end every expected beat has been received and every input beat taken, and 400 idle cycles bring no further beat
    * - window length
      - in ``workload``, exactly 4 (S + 78) + 2,133 cycles between the third and fourth window-header transfers, which is 13,709 at ``LANES`` = 3 and 19,341 at ``LANES`` = 2
+   * - window length after idle
+     - in ``idle``, fewer than 4 (S + 78) + 2,133 cycles between the header transfers of a window that follows an idle period and the window directly behind it, and at least one such pair in the run
    * - tap write cut by a reset
      - the read-back after it shows the old entry or the written one. Over the phases of a run, whose reset delays grow, it never shows the old entry after a shorter delay has shown the written one, and both outcomes occur
 
@@ -136,7 +159,7 @@ The pass is not visible at the ports, so its length is checked through the windo
 
 A run fails on the first of these conditions with a line that gives the cycle, and it prints the first eight failures and stops at twenty. The last line is ``BENCH PASS`` or ``BENCH FAIL``. A watchdog fails the run after 40,000 cycles without a transfer on either port, or after 60,000 cycles for each window of the run plus 20,000.
 
-Stalls come from a xorshift generator seeded by ``+seed``, so a seed gives the same traffic in every simulator. Bench variables are set explicitly at time zero, so that runs from random initial values behave the same.
+Stalls come from a xorshift generator seeded by ``+seed``, so a seed gives the same traffic in every simulator. The stalled idle periods of ``idle`` use the same stall pattern with seed 1, and ``stalls`` and ``idle`` put random data on ``rb_data`` while ``rb_valid`` is low. Bench variables are set explicitly at time zero, so that runs from random initial values behave the same.
 
 Runs
 ----
@@ -166,6 +189,9 @@ Runs
    * - ``+test=cuts``
      - Full rate, on entry {5, 2}. A tap write and a read-back whose response a reset cuts after two beats, then twelve phases, each with a read-back, a tap write, a second read-back, three dropped beats and a tap write that a reset of one cycle cuts 0 to 11 cycles after its trigger (the last data beat taken and the second response received). A last read-back ends the run.
      - A reset never lets through a tap write that it cuts and never undoes one already written, so the outcome changes once over the sweep. On the RTL, delays 0 to 3 lose the write and 4 to 11 let it through.
+   * - ``+test=idle``
+     - Full rate outside the idle periods. A configuration with adaptation and save on and step 3, tap writes of entries {3, 6}, {0, 2} and {7, 5} (soft, narrow and soft channels), fourteen windows on those entries with random save flags, and a read-back of each entry. Twelve idle periods lie between windows, one length in each of twelve log-spaced bands from 3 to 32,000 cycles or beats, drawn by the generator. Six are cycles with ``rb_valid`` low and six are dropped beats, and four of the twelve have output stalls. One window follows the window before it directly, and that one follows an idle period.
+     - Bit-exact output of every window after idle periods of 4 to 18,803 cycles at ``LANES`` = 3 and 3 to 23,665 at ``LANES`` = 2, the dropped-beat count in every status beat (R3), taps saved across idle periods, and the first header interval after idle.
 
 The same runs at ``LANES`` = 2 check the segment layout of that lane count against the model (R1, R5).
 
@@ -179,9 +205,9 @@ Commands
    * - command
      - action
    * - ``make cases``
-     - regenerates ``tests/cases`` (about 30 s)
+     - regenerates ``tests/cases`` (about 60 s)
    * - ``make sim``
-     - builds ``itic_tb`` under ``build/sim/lanes3`` from ``rtl/*.v`` and the models in ``tb/models``, runs the eight runs and prints each verdict, and fails if any run fails
+     - builds ``itic_tb`` under ``build/sim/lanes3`` from ``rtl/*.v`` and the models in ``tb/models``, runs the nine runs and prints each verdict, and fails if any run fails
    * - ``make sim-lanes2``
      - the same for ``itic_tb_lanes2`` under ``build/sim/lanes2``
    * - ``python3 model/itic_model.py``
@@ -192,7 +218,7 @@ Each run's log is ``build/sim/lanes3/test=NAME.log``. A run passes when its last
 Results
 -------
 
-All runs pass on the RTL at both lane counts. Times are wall-clock seconds of one run on one thread, about 5.6 s for all runs at ``LANES`` = 3.
+All runs pass on the RTL at both lane counts. Times are wall-clock seconds of one run on one thread, about 9 s for all runs at ``LANES`` = 3 and 9 s at ``LANES`` = 2. The ``idle`` times were taken on a busy machine, where repeats ranged from 3.1 to 4.7 s at ``LANES`` = 3 and from 3.8 to 5.2 s at ``LANES`` = 2.
 
 .. list-table::
    :header-rows: 1
@@ -243,6 +269,11 @@ All runs pass on the RTL at both lane counts. Times are wall-clock seconds of on
      - 0.02
      - 841
      - 0.02
+   * - ``idle``
+     - 233,776
+     - 3.3
+     - 318,833
+     - 4.0
 
 ``FIGURE window_cycles`` is 13,709 at ``LANES`` = 3, within the 14,100 of the specification, and 19,341 at ``LANES`` = 2, both equal to the window length that the bench expects.
 
@@ -255,7 +286,7 @@ Where the interface specification allows more than one reading, the model takes 
 * The updates of the blocks too late for pass 4 take effect before the tap save, so the saved taps include every block of the window.
 * The window header holds the head below the zone, while the entry index is {head, zone}. The entry of a window is therefore not bits 41:36 of its header, unlike the tap write and tap read.
 * The retry buffer is taken to restart with the block. During a reset the bench changes the offered beat to the first beat of the next phase, even when the beat offered before had not transferred.
-* The first window-header interval after idle covers only the load (1,057 cycles), because the next header is taken into the input buffer. The figure is therefore taken in steady state, between the third and fourth headers.
+* The first window-header interval after idle covers only the load (1,057 cycles at ``LANES`` = 3 and 1,058 at ``LANES`` = 2 in ``idle``), because the next header is taken into the input buffer. The interface specification says only that this interval is shorter than in steady state, so ``idle`` checks no more than that, and the figure is taken in steady state, between the third and fourth headers.
 * A tap write is in progress until its entry is written, in a cycle that neither specification gives, so a reset shortly after its last data beat may find the entry written or not. Since a reset cannot undo a write and lets none through after it, the outcome over a sweep of reset delays with the same traffic changes at most once, from lost to written.
 
 Known weaknesses
@@ -269,15 +300,15 @@ Known weaknesses
 * The unknown-value checks mean something only in a four-state simulator, since Verilator has two states.
 * The three stall runs share one case and differ only in traffic. The reset points are placed by beat counts and one fixed delay, not at random.
 * The registered-output check looks at one point, a quarter period after the falling edge.
-* The window length is checked only in ``workload``, at full rate. Windows under stalls, after idle periods or after other packets are not timed.
-* Idle periods between windows are not varied. Only ``config`` has a long one, the 65,536 dropped beats before its last window.
+* The window length is checked exactly only in ``workload``, at full rate. After an idle period only the first header interval is checked, against the steady-state length. Windows under stalls or after other packets are not timed.
+* The idle periods of ``idle`` are twelve fixed lengths for each lane count, drawn once. Idle periods before other packets and idle periods longer than 32,000 cycles (apart from the 65,536 dropped beats of ``config``) are not run.
 * The ``cuts`` sweep covers tap writes only, at full rate, and starts one edge after its trigger. A reset sampled at the edge at which the last data beat of a tap write transfers, which the interface specification defines as losing it, is not run.
 * The model, the generator and the bench come from one reading of the interface specification. The scalar cross-check shares that reading.
 
 Mutant survivors
 ----------------
 
-The sign-off mutant check passes its bars. Its latest draw, without the ``edges`` and ``cuts`` runs, left the six survivors below, with 27 of 30 caught over all modules and 17 of 20 in control logic. With those two runs, 28 of 30 and 18 of 20 are caught, and four survivors remain. Three of them cannot change an output under legal inputs. The fourth shows only after an idle period that matches an internal counter, which no document defines.
+The sign-off mutant check passes its bars. Its latest draw, without the ``edges`` and ``cuts`` runs, left the six survivors below, with 27 of 30 caught over all modules and 17 of 20 in control logic. With those two runs, 28 of 30 and 18 of 20 are caught, and four survivors remain. The ``idle`` run leaves the same figures and the same four survivors. Three of them cannot change an output under legal inputs. The fourth shows only after an idle period that matches an internal counter, which no document defines.
 
 .. list-table::
    :header-rows: 1
@@ -296,4 +327,4 @@ The sign-off mutant check passes its bars. Its latest draw, without the ``edges`
    * - ``done_a_seen`` stuck at 1 in the sequencer
      - None can. The two tracks are instances of one module with the same control inputs (reset, enable, pass start and number, load and unload strobes), and their pass-done pulse depends on control state only, never on samples, taps or decisions. Both pulse in the same cycle of every pass, also with input gaps, output stalls or a reset in mid-pass, so waiting for track B alone is the same as waiting for both.
    * - bit 0 of the constant that ``running`` takes at the end of a pass inverted in track B, so that it stays set
-     - None of the runs. The pass does not get longer, since track B still pulses pass done in the same cycle as track A, and the window stays at 13,709 cycles with the mutant. The cycle counter of track B runs on after the pass and wraps after 8,192 enabled cycles, and track B then repeats the preamble reads of a pass. Such a read changes an output only when it meets a load write to the same sample macro, which it drops. That needs an idle period before a window that matches the counter (5 of the 12 lengths from 3,500 to 3,511 dropped beats between two windows show it). No document defines the counter, so no run is built on it.
+     - None of the runs. The pass does not get longer, since track B still pulses pass done in the same cycle as track A, and the window stays at 13,709 cycles with the mutant. The cycle counter of track B runs on after the pass and wraps after 8,192 enabled cycles, and track B then repeats the preamble reads of a pass. The enable stays high while the block is idle, so cycles with ``rb_valid`` low advance the counter as dropped beats do. Such a read changes an output only when it meets a load write to the same sample macro, which it drops. That needs an idle period before a window that places a wrap inside the next load (5 of the 12 lengths from 3,500 to 3,511 dropped beats between two windows show it). The idle lengths of ``idle`` are drawn without regard to the counter, and the run passes with the mutant. In it, track B's counter wraps four times at ``LANES`` = 3 and never inside a load, the nearest 7 cycles after the last load write of the window that follows the idle period of 2,432 cycles. No document defines the counter, so no run is built on it.

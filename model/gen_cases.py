@@ -133,25 +133,48 @@ class Repeat(list):
         self.count = count
 
 
+class Idle(list):
+    """an idle period before the next packet, either cycles with rb_valid low after every output so far has been
+    received or beat sent count times, with output stalls until it ends if stalls"""
+
+    def __init__(self, cycles=0, beat=None, count=1, stalls=False):
+        super().__init__([] if beat is None else [beat])
+        self.cycles = cycles
+        self.count = count
+        self.stalls = stalls
+
+    def line(self, index, outputs):
+        anchor = outputs if self.cycles else 0
+        assert max(index, anchor, self.cycles, self.count) < 0x10000 and self.count > 0
+        return index | anchor << 16 | self.cycles << 32 | self.count << 48 | int(self.stalls) << 64
+
+
 def expand(packets):
     beats = []
     for packet in packets:
-        beats += packet * packet.count if isinstance(packet, Repeat) else packet
+        beats += packet * packet.count if isinstance(packet, (Repeat, Idle)) else packet
     return beats
 
 
 def build(phases, lanes):
     memory = {}
-    inputs, outputs, plan = [], [], []
+    inputs, outputs, plan, idle = [], [], [], []
     repeat_index = repeat_count = 0
     for phase in phases:
         block = model.Block(lanes, memory)
         if phase.cut_packet is None:
-            outputs += block.run(expand(phase.packets))
+            position = len(inputs)
+            for packet in phase.packets:
+                if isinstance(packet, Idle):
+                    assert not idle or idle[-1] & 0xFFFF < position
+                    idle.append(packet.line(position, len(outputs)))
+                outputs += block.run(expand([packet]))
+                position += len(packet)
             memory = block.tap_memory
             first_input = NO_RESET
             first_output = delay = length = 0
         else:
+            assert not any(isinstance(packet, Idle) for packet in phase.packets)
             before = expand(phase.packets[:phase.cut_packet])
             outputs += block.run(before)
             memory = dict(block.tap_memory)
@@ -176,7 +199,7 @@ def build(phases, lanes):
     summary = (len(phases) | len(inputs) << 16 | len(outputs) << 32 | (windows + 1) << 48
                | repeat_index << 64 | repeat_count << 80)
     assert len(inputs) < NO_RESET and len(outputs) < 0x10000
-    return inputs, outputs, [summary] + plan
+    return inputs, outputs, [summary] + plan + idle
 
 
 def workload(rng):
@@ -367,8 +390,44 @@ def configuration(rng):
     return [Phase(packets)]
 
 
+def idle(rng):
+    first, second, third = entry_index(3, 6), entry_index(0, 2), entry_index(7, 5)
+    channels = {first: SOFT, second: NARROW, third: SOFT}
+    packets = [config(rng, 3, 1, 1),
+               tap_write(rng, first, SOFT.entry(0.5)),
+               tap_write(rng, second, NARROW.entry(0.4, spare=0x3C3C3C)),
+               tap_write(rng, third, SOFT.entry(0.7))]
+
+    # idle lengths, one in each of twelve log-spaced bands
+    bands = np.geomspace(3, 32000, 13)
+    lengths = [int(np.exp(rng.uniform(np.log(low), np.log(high)))) for low, high in zip(bands[:-1], bands[1:])]
+    dropped = rng.permutation([True] * 6 + [False] * 6)
+    stalls = rng.permutation([True] * 4 + [False] * 8)
+    periods = []
+    for length, drop, stall in zip(lengths, dropped, stalls):
+        if drop:
+            beat = random_bits(rng, 96)
+            assert model.header_opcode(beat) == 0
+            periods.append(Idle(beat=beat, count=length, stalls=bool(stall)))
+        else:
+            periods.append(Idle(cycles=length, stalls=bool(stall)))
+    periods = [periods[i] for i in rng.permutation(len(periods))]
+
+    # one window follows the window before it directly, and that one follows an idle period
+    periods.insert(1 + int(rng.integers(len(periods))), None)
+
+    indexes = list(channels)
+    for period in [None] + periods:
+        if period is not None:
+            packets.append(period)
+        index = indexes[int(rng.integers(len(indexes)))]
+        packets.append(window(rng, index, int(rng.integers(2)), channels[index].window(rng)))
+    packets += [tap_read(rng, index) for index in indexes]
+    return [Phase(packets)]
+
+
 RUNS = {"workload": workload, "stalls": stalls, "reset": reset, "config": configuration, "edges": edges,
-        "cuts": cuts}
+        "cuts": cuts, "idle": idle}
 
 
 def write_hex(path, words):

@@ -1,6 +1,6 @@
   localparam int IN_DEPTH = 16384;
   localparam int OUT_DEPTH = 16384;
-  localparam int PLAN_DEPTH = 16;
+  localparam int PLAN_DEPTH = 64;
   localparam logic [31:0] SYNC = 32'h1ACF_FC1D;
   localparam int MAX_REPORTS = 8;
   localparam int PROGRESS_LIMIT = 40000;
@@ -35,6 +35,7 @@
   bit input_gaps;
   bit output_stalls;
   bit output_random;
+  bit random_data;
 
   // plan
   int phase_count;
@@ -52,6 +53,17 @@
   int reset_length;
   bit cut_expected;
   bit may_land;
+
+  // idle period before input beat idle_index
+  int idle_line;
+  bit idle_pending;
+  int idle_index;
+  int idle_anchor;
+  int idle_cycles;
+  int idle_count;
+  bit idle_stalls;
+  int idle_waited;
+  int idle_sent;
 
   // state
   longint cycle;
@@ -76,6 +88,8 @@
   int ready_left;
   int unsigned random_state;
   longint header_cycles [$];
+  int header_beats [$];
+  int header_idle [$];
   int window_frames;
 
   // read-back of a tap write that a reset may have cut after it was written
@@ -144,6 +158,19 @@
     reset_planned = trigger_in != 32'hFFFF;
     triggered = 1'b0;
     delay_count = 0;
+  endtask
+
+  task automatic load_idle();
+    logic [95:0] line;
+    line = idle_line < PLAN_DEPTH ? plan[idle_line] : '0;
+    idle_index = int'(line[15:0]);
+    idle_anchor = int'(line[31:16]);
+    idle_cycles = int'(line[47:32]);
+    idle_count = int'(line[63:48]);
+    idle_stalls = line[64];
+    idle_pending = idle_count != 0;
+    idle_waited = 0;
+    idle_sent = 0;
   endtask
 
   // gap before the next input beat
@@ -240,12 +267,17 @@
   // input beat taken
   task automatic sent(input logic [95:0] beat);
     int opcode;
+    bit window_header;
+    window_header = 1'b0;
     if (in_packet_left == 0) begin
       opcode = header_opcode(beat);
       in_packet_left = data_beats(opcode);
       packet_opcode = opcode;
-      if (opcode == 1)
+      if (opcode == 1) begin
         header_cycles.push_back(cycle);
+        header_beats.push_back(in_ptr);
+        window_header = 1'b1;
+      end
     end else begin
       if (packet_opcode == 3)
         write_beats[3 - in_packet_left] = beat;
@@ -253,8 +285,16 @@
     end
     if (in_ptr == repeat_index && repeat_left > 0)
       repeat_left--;
+    else if (idle_pending && in_ptr == idle_index && idle_sent + 1 < idle_count)
+      idle_sent++;
     else
       in_ptr++;
+    if (idle_pending && in_ptr > idle_index) begin
+      idle_line++;
+      load_idle();
+    end
+    if (window_header)
+      header_idle.push_back(idle_line);
     offering = 1'b0;
     gap_left = input_gap();
   endtask
@@ -352,18 +392,23 @@
     end
 
     if (!offering && seen_reset && in_ptr < phase_in_end) begin
-      if (gap_left > 0)
+      if (gap_left > 0) begin
         gap_left--;
-      else
+      end else if (idle_pending && in_ptr == idle_index && idle_sent == 0
+                   && (out_ptr < idle_anchor || idle_waited < idle_cycles)) begin
+        if (out_ptr >= idle_anchor)
+          idle_waited++;
+      end else begin
         offering = 1'b1;
+      end
     end
     rb_valid = offering;
     if (offering)
       rb_data = in_beats[in_ptr];
-    else if (input_gaps)
+    else if (random_data)
       rb_data = {draw(32'hFFFF_FFFF), draw(32'hFFFF_FFFF), draw(32'hFFFF_FFFF)};
 
-    if (output_stalls) begin
+    if (output_stalls || (idle_pending && idle_stalls && in_ptr == idle_index)) begin
       if (ready_left == 0) begin
         ready_state = !ready_state;
         ready_left = ready_run(ready_state);
@@ -380,6 +425,7 @@
 
   task automatic finish_run();
     longint interval;
+    int after_idle;
     if (out_ptr != out_total)
       fail($sformatf("%0d of %0d output beats received", out_ptr, out_total));
     if (in_ptr != in_total)
@@ -401,6 +447,25 @@
           fail($sformatf("window of %0d cycles, expected %0d", interval, WINDOW_CYCLES));
       end
     end
+
+    // The first header interval after idle must be shorter than a steady-state window. No figure is defined
+    // for it, so nothing tighter is checked.
+    if (test_name == "idle") begin
+      after_idle = 0;
+      for (int i = 1; i < header_cycles.size(); i++) begin
+        interval = header_cycles[i] - header_cycles[i - 1];
+        $display("window header %0d after %0d cycles", i + 1, interval);
+        if (i < 2 || header_beats[i] - header_beats[i - 1] != 1057 || header_idle[i] != header_idle[i - 1]
+            || header_idle[i - 1] == header_idle[i - 2])
+          continue;
+        after_idle++;
+        if (interval >= WINDOW_CYCLES)
+          fail($sformatf("window header %0d after %0d cycles, the first interval after idle must be below %0d",
+                         i + 1, interval, WINDOW_CYCLES));
+      end
+      if (after_idle == 0)
+        fail("no window with the next one directly behind it after idle");
+    end
     if (errors != 0)
       stop("BENCH FAIL");
     stop("BENCH PASS");
@@ -414,12 +479,13 @@
     int tail;
 
     // gate-level runs start every variable at a random value
-    {input_gaps, output_stalls, output_random} = '0;
+    {input_gaps, output_stalls, output_random, random_data} = '0;
     {cycle, last_progress, errors, in_ptr, out_ptr, gap_left, delay_count} = '0;
     {offering, triggered, seen_reset, hold_pending, frame_open} = '0;
     {low_history, held_data, frame_left, in_packet_left, ready_state, ready_left} = '0;
     {window_frames, packet_opcode, choice_open, choice_start, choice_delay, choice_landed} = '0;
     {lost_count, landed_count} = '0;
+    {idle_pending, idle_waited, idle_sent} = '0;
     tail = 0;
 
     if (!$value$plusargs("test=%s", test_name))
@@ -437,7 +503,9 @@
       "stalls": begin
         input_gaps = 1'b1;
         output_stalls = 1'b1;
+        random_data = 1'b1;
       end
+      "idle": random_data = 1'b1;
       "reset": output_random = 1'b1;
       default: begin
         $display("unknown test %s", test_name);
@@ -464,6 +532,8 @@
     $display("run %s seed %0d period %0.3f ns, cases %s", test_name, seed, period_ns, case_name);
     phase = 0;
     load_phase();
+    idle_line = 1 + phase_count;
+    load_idle();
 
     reset_left = 4;
     fork

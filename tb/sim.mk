@@ -4,7 +4,7 @@ SIM_MODELS := tb/models/fakeram_256x128.v tb/models/fakeram7_256x34.v tb/models/
               tb/models/ICGx1_ASAP7_75t_R.v
 SIM_BENCH := tb/itic_bench.svh
 SIM_RUNS := +test=workload +test=stalls,+seed=1 +test=stalls,+seed=2 +test=stalls,+seed=3 +test=reset +test=config \
-            +test=edges +test=cuts
+            +test=edges +test=cuts +test=idle
 SIM_FLAGS := --binary --timing -j 4 -Wno-fatal --timescale 1ns/1ps
 
 .PHONY: cases sim sim-lanes2 sim-check
