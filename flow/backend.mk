@@ -39,9 +39,12 @@ $(BUILD)/groute/nilgiri_itic.odb: $(BUILD)/groute.inputs.sha
 	mkdir -p $(BUILD)/groute
 	$(FLOW_ENV) $(OPENROAD) flow/groute.tcl 2>&1 | tee $(BUILD)/groute/groute.log
 
+# Detailed routing is most of the run, so it has a thread count of its own, pinned like the rest.
+DROUTE_THREADS ?= 14
+
 $(BUILD)/route/nilgiri_itic.odb: $(BUILD)/droute.inputs.sha
 	mkdir -p $(BUILD)/route
-	$(FLOW_ENV) $(OPENROAD) flow/droute.tcl 2>&1 | tee $(BUILD)/route/droute.log
+	$(FLOW_ENV) openroad -no_splash -exit -threads $(DROUTE_THREADS) flow/droute.tcl 2>&1 | tee $(BUILD)/route/droute.log
 
 $(BUILD)/final/nilgiri_itic.odb: $(BUILD)/final.inputs.sha
 	mkdir -p $(BUILD)/final

@@ -82,9 +82,34 @@ clock_tree_synthesis -buf_list BUFx12_ASAP7_75t_L -root_buf BUFx12_ASAP7_75t_L -
   -dont_use_dummy_load -repair_clock_nets
 
 # Each SRAM gets its own copy of the nearest leaf buffer, fed from that buffer's input net and placed at the macro's
-# clock pin, so that the macro is clocked like the registers next to it.
+# clock pin, so that the macro is clocked like the registers next to it. Only leaves on the free-running part of the
+# tree qualify, since a leaf behind a clock gate would clock the macro only while that gate's enable is high.
 proc centre {box} {
   return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+
+proc free_running {net} {
+  while {![llength [$net getBTerms]]} {
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      }
+    }
+    if {$driver eq "" || ![string match BUF* [[$driver getMaster] getName]]} {
+      return 0
+    }
+    set net ""
+    foreach iterm [$driver getITerms] {
+      if {[$iterm isInputSignal]} {
+        set net [$iterm getNet]
+      }
+    }
+    if {$net eq "" || $net eq "NULL"} {
+      return 0
+    }
+  }
+  return 1
 }
 
 set leaves {}
@@ -103,7 +128,7 @@ foreach inst [$block getInsts] {
       }
     }
   }
-  if {$registers && $input ne "" && $input ne "NULL"} {
+  if {$registers && $input ne "" && $input ne "NULL" && [free_running $input]} {
     lappend leaves $inst $input
   }
 }
