@@ -183,6 +183,8 @@ Tap-memory writes are held off while the first reset register or the sequencer's
 
 Scan is full. After global placement every flip-flop is replaced by its scan twin and stitched into one of 16 chains by location, from ``scan_in[i]`` to ``scan_out[i]``, and ``scan_en`` drives every clock gate's test enable, so that every chain shifts in scan mode. ASAP7's scan flip-flops have only an inverted output and no asynchronous reset, so the chains invert between stages, and the design has no asynchronous reset to bypass.
 
+The clock tree is built from the ``clk`` pin with BUFx12 buffers, mostly on M5. The SRAM clock pins are taken off the clock net while the tree is built, because the tree builder would give them a tree of their own that arrives about 150 ps ahead of the registers. Each is then driven by a copy of the nearest leaf buffer that has only buffers between it and ``clk``, placed at the macro's clock pin, so that no SRAM is clocked through a clock gate. Subtrees whose pins all arrive early are then delayed at their input by chains of small buffers, until every register and SRAM clock pin lies within 40 ps of the latest at SS.
+
 .. list-table:: Timing budgets
    :header-rows: 1
    :widths: 40 60
@@ -269,3 +271,12 @@ Sizes and margins
      - 8 beats, for the two beats in flight behind ``rb_ready`` and the one-cycle lag of the enable
    * - window at full rate
      - load about 1,066, four passes of 2,894, unload 1,064, save and the next header a few cycles, 13,709 cycles in the bench against the 14,100 of the target
+   * - outline
+     - 97,739 cells at synthesis of the frozen RTL (13,905 um2) and the nine macros (8,674 um2) at 54% give a core of 250.560 x 166.320 um (41,673 um2, 1.507:1), 54.18% utilized. The core is 82 um taller than the 84 um decision-macro stack, which leaves 41 um above and below it. With the 2.16 um margin to the die on each side, the die is 254.880 x 170.640 um, 43,493 um2.
+
+RTL freeze
+----------
+
+The RTL is frozen at commit a033aa2, the last commit that changes ``rtl/``. The outline, the floorplan and every layout figure are derived from that netlist. A later change to ``rtl/`` needs a new synthesis and a new outline from the same 54% rule.
+
+The block is one flat level with no hardened block inside it, so its sign-off timing is already flat and there is no hierarchy to time flat.

@@ -1,7 +1,7 @@
 Run table
 =========
 
-Placed timing is at SS with ideal clocks, 5% derates and 30 ps of setup uncertainty. Hold, global-route overflow and DRC are not measured before the clock tree and routing, which no recorded run has reached yet.
+Placed timing is at SS with ideal clocks, 5% derates and 30 ps of setup uncertainty. Hold, global-route overflow and DRC are not measured before the clock tree and routing. From R1 on, setup is at SS and hold at FF with the built tree.
 
 .. list-table::
    :header-rows: 1
@@ -72,3 +72,14 @@ Placed timing is at SS with ideal clocks, 5% derates and 30 ps of setup uncertai
      - 
      - 
      - M1_yosys_reading
+   * - R1
+     - a033aa2, flow db05b36
+     - global route
+     - 104,024
+     - 11.5
+     - 0.0
+     - +10.0 ps at FF
+     - none
+     - not run
+     - 41,673
+     - R1_first_routing

@@ -1,0 +1,60 @@
+R1: clock tree, global and detailed route of the frozen RTL
+===========================================================
+
+The placement of commit a033aa2 (the same netlist and result as P4, +11.4 ps) was taken through the clock tree, global route with repair and detailed route, at 8 threads and 14 for detailed routing.
+
+SRAM clocks behind clock gates
+------------------------------
+
+The first clock tree met its targets (39.8 ps of skew at SS, +12.1 ps setup at SS, +9.3 ps hold at FF), and global routing left no overflow. The sign-off logic checks were then run on the global-route database, whose netlist is the final one apart from fill. Equivalence and the RTL comparison failed on eight SRAM clock pins, and every gate-level run of that netlist failed from the first output beat, while every run of the synthesized netlist passed:
+
+.. code-block:: text
+
+   FAIL  equiv        5 of 6 items passed
+           fail macros: 8 of 1001 macro inputs differ from the synthesised netlist: u_taps.u_macro/clk, ...
+   FAIL  gatesim      9 of 18 items passed
+           fail final/test=workload: ... ERROR cycle 12671: output beat 1 is e81503ad..., expected 0be08438...
+
+The clock-tree script clocks each SRAM from a copy of the nearest leaf buffer, fed from that buffer's input net. Eight of the nine nearest leaves sat behind a clock gate, so those SRAMs were clocked only while a bank enable was high. Leaves now qualify only when buffers alone lead from their input back to ``clk`` (commit db05b36). All nine SRAM clocks then trace through 10 to 12 buffers to the clock pin.
+
+Clock tree and global route after the fix
+-----------------------------------------
+
+.. code-block:: text
+
+   corner pins        count     min_ps    mean_ps     max_ps    skew_ps
+   ss     all         14880      373.6      390.3      413.1       39.5
+   tt     all         14880      268.4      283.8      307.1       38.7
+   ff     all         14880      209.3      224.1      249.7       40.5
+   clock_pin_slew_tt_max_ps 37.1
+
+The tree took 67 delay buffers to bring the gated branches within 40 ps, and hold repair 9,244 buffers, most of them on the SRAM inputs, which need 50 ps of hold at every corner. The netlist grew to 104,024 cells (20.3% LVT, 69.0% RVT, 10.6% SLVT).
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - setup WNS at SS, ps
+     - hold WNS at FF, ps
+     - ``enable`` setup, ps
+     - ``taps`` setup, ps
+     - overflow
+   * - clock tree
+     - 12.1
+     - 9.3
+     - 37.6
+     - 675.9
+     - 
+   * - global route
+     - 11.5
+     - 10.0
+     - 38.5
+     - 670.7
+     - 0
+
+Global routing used 20.2% of the M2 to M7 resources (M2 40%, M3 30%) for 798,240 um of wire, and left no overflow after repair and the incremental route. The worst setup path runs from the sequencer's beat counter to the packer's staged output data, as at placement.
+
+Detailed route
+--------------
+
+The first detailed routing, on the database from before the fix and sharing the machine with the clock tree, was stopped in its first iteration. The second took 36 minutes for its first iteration on 14 threads and left 33,961 violations, mostly end-of-line keep-out and short markers on M2, at a peak of 34 GB.

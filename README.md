@@ -8,24 +8,30 @@ The placed design of run P3 (commit e4978c5): track A's sample memories in the n
 
 ## Status
 
-The design is not signed off. The RTL, the testbench and the flow through global placement with scan are in place. The scripts of the later stages (`make backend`, `make views`) have run through the clock tree, which gave 40 ps of skew, +8.9 ps of setup slack at SS and +6.2 ps of hold slack at FF on an earlier netlist; routing, the GDS and the full `signoff` run are the next work.
+The design is not signed off. The RTL is frozen at commit a033aa2 (see the specification, section "RTL freeze"). The flow has run through the clock tree and global routing on that netlist (run R1) and meets its targets there. Detailed routing, the GDS, the hand-off views and the full `signoff` run are not complete; what has and has not run is listed below.
 
 | target | limit | measured | run, commit |
 |---|---|---|---|
 | window cycles (bench `workload`) | at most 14,100 | 13,709 | bench, a033aa2 |
 | window cycles at `LANES` = 2 (project simulation) | none (2 lanes miss the target) | 19,341 | `make sim-lanes2`, a033aa2 |
 | placed setup slack at SS, all groups | at least -50 ps | +11.4 ps, TNS 0 | P4, a033aa2 |
-| placed setup slack, `enable` group | at least -50 ps | +152.0 ps | P4, a033aa2 |
-| placed setup slack, `taps` group | at least -50 ps | +738.0 ps | P4, a033aa2 |
+| clock skew over register and SRAM clock pins | at most 80 ps at SS, TT, FF | 39.5, 38.7, 40.5 ps after the tree | R1, db05b36 |
+| clock pin slew at TT | at most 60 ps | 37.1 ps after the tree | R1, db05b36 |
+| setup slack at SS after global route | at least 0 | +11.5 ps (`enable` +38.5, `taps` +670.7) | R1, db05b36 |
+| hold slack at FF after global route | at least 0 | +10.0 ps, shift paths included | R1, db05b36 |
+| global-route overflow | none | none, 20.2% of M2 to M7 used | R1, db05b36 |
+| routed setup slack of `enable` and `taps` at SS | positive | not measured (no routed database yet) | |
 | cells at synthesis | about 50,000 (requirements), 100,000 planned (locked limits) | 97,739 | P4, a033aa2 |
+| cells after the tree and hold repair | | 104,024, SLVT 10.6% | R1, db05b36 |
 | starting utilization | 54% | 54.18% | P4, a033aa2 |
-| outline | 3:2, north edge long | 250.560 x 166.320 um core | P4, a033aa2 |
+| outline | 3:2, north edge long | core 250.560 x 166.320 um, die 254.880 x 170.640 um (43,493 um2) | P4, a033aa2 |
 | scan chains | 16 | 16 of 928 to 929 flops | P3, e4978c5 |
-| bench, coverage, mutants | pass | pass, 5 survivors listed in the verification plan | P3's CI run, e4978c5 |
+| equivalence of the global-route netlist with the synthesized one | proved | proved (sign-off `equiv`, scan_en held low) | R1, db05b36 |
+| bench, coverage, mutants | pass | pass, 4 survivors listed in the verification plan | bench runs, b15d0fb |
 | early sign-off (constraints and taps) | pass | pass | P3, e4978c5 |
-| clock skew, routed slack, hold, IR drop, DRC, LVS, Vt mix | sign-off | not run yet | |
+| routed timing, IR drop, power, DRC, LVS, the full `signoff` run | sign-off | not run yet | |
 
-Closed: the RTL at full size with both lane counts simulated, the bench and its runs against the reference model, the constraints, and the flow through global placement with scan within the placed timing target. Open: the clock tree, routing, the hand-off views and the full `signoff` run, and the requirements' figure of about 50,000 cells (`signoff/pending`).
+The block is one flat level, so its sign-off timing is already flat, and no hierarchical timing applies.
 
 ## Layout of the repository
 
@@ -49,11 +55,12 @@ The project needs the `signoff` command installed on the build machine; it is th
 
 | command | what it does |
 |---|---|
-| `make ci` | the test command: `signoff run --only lock,design,bench,mutants`, the flow through placement, `signoff run --early` on the placed database, and the project's floorplan and scan check with its failing case |
+| `make ci` | the test command: `signoff run --only lock,design,bench,coverage,mutants`, the flow through placement, `signoff run --early` on the placed database, and the project's floorplan and scan check with its failing case |
 | `make sim`, `make sim-lanes2` | the bench at `LANES` = 3 and 2 |
 | `make cases` | regenerates `tests/cases/` from the reference model |
 | `make place` | synthesis, floorplan, power grid, placement with scan |
 | `make backend`, `make views` | clock tree, global and detailed route, finish (GDS, netlist), and the hand-off views |
+| `make signoff` | every stage to GDS and the views, the full `signoff` run with `--record`, then the project's own checks and their failing cases |
 | `make checks`, `make checks-bad` | the project's own checks (scan shift, four-state reset check, skew, Vt share, utilization, outline, routed path-group slack) and their failing cases |
 
-Runs are pinned to `THREADS` (default 8).
+Runs are pinned to `THREADS` (default 8), and detailed routing to `DROUTE_THREADS` (default 14).
