@@ -232,7 +232,7 @@ The floorplan follows the data flow, from the retry buffer at the north edge int
    * - west and east halves
      - the lanes of each track, between its sample macros and the centre line
    * - centre line
-     - the four decision macros as two back-to-back pairs, 17.9 um wide and 84 um tall, centred vertically. Track A's macros face west and track B's face east, towards the lanes that write them.
+     - the four decision macros as two back-to-back pairs, 17.9 um wide, one pair above the other with a gap of 2.16 um, so that the stack is 86.16 um tall, centred vertically. Track A's macros face west and track B's face east, towards the lanes that write them.
    * - south, west of the centre line
      - ``u_taps``, flush with the south edge, pins facing east towards the LMS units
    * - south middle
@@ -242,9 +242,11 @@ The floorplan follows the data flow, from the retry buffer at the north edge int
    * - south edge
      - ``clk``, ``rst_n``, ``scan_*``
 
+The upper decision macros have their ``rd_out[0]`` pin 48 nm above their bottom edge, so abutting pairs leave no M4 spacing between a wire on that pin and the lower macro's obstruction. The gap is split as 0.96 um above the centre line and 1.2 um below it, multiples of the M4 track pitch, so that every macro pin stays on a track.
+
 Macros are placed only as R0, MX, MY or R180, on the manufacturing grid, with halos that leave room for pin access and hold buffers. Every macro stands flush with a core edge or at least 14 um from it, so that every row beside it gets taps. Signals route on M2 to M7. The power grid has M1 and M2 rails, M5 and M6 straps, sparse M7 straps, and M8 and M9 straps, with the supply pins on M9. The macros are joined by macro grids on M5 and M6.
 
-The outline is a rectangle at 3:2 with the north edge long, sized for 54% starting utilization, where utilization is the standard cells of the netlist that enters placement, scan flops included, plus the nine macros, over the core area. The core must also be taller than the decision-macro stack (84 um) with at least 14 um to spare above and below it.
+The outline is a rectangle at 3:2 with the north edge long, sized for 54% starting utilization, where utilization is the standard cells of the netlist that enters placement, scan flops included, plus the nine macros, over the core area. The core must also be taller than the decision-macro stack (84 um of macros and the 2.16 um gap) with at least 14 um to spare above and below it.
 
 Sizes and margins
 -----------------
@@ -272,7 +274,7 @@ Sizes and margins
    * - window at full rate
      - load about 1,066, four passes of 2,894, unload 1,064, save and the next header a few cycles, 13,709 cycles in the bench against the 14,100 of the target
    * - outline
-     - 97,739 cells at synthesis of the frozen RTL (13,905 um2) and the nine macros (8,674 um2) at 54% give a core of 250.560 x 166.320 um (41,673 um2, 1.507:1), 54.18% utilized. The core is 82 um taller than the 84 um decision-macro stack, which leaves 41 um above and below it. With the 2.16 um margin to the die on each side, the die is 254.880 x 170.640 um, 43,493 um2.
+     - 97,739 cells at synthesis of the frozen RTL (13,905 um2) and the nine macros (8,674 um2) at 54% give a core of 250.560 x 166.320 um (41,673 um2, 1.507:1), 54.18% utilized. The core is 80 um taller than the 86.16 um decision-macro stack, which leaves about 40 um above and below it. With the 2.16 um margin to the die on each side, the die is 254.880 x 170.640 um, 43,493 um2.
 
 RTL freeze
 ----------

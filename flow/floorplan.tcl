@@ -40,7 +40,7 @@ set core_area [expr {($cell_area + $macro_area) / $utilization}]
 set width [ord::dbu_to_microns [expr {round(sqrt(1.5 * $core_area) / 0.432) * [ord::microns_to_dbu 0.432]}]]
 set height [ord::dbu_to_microns [expr {round($width / 1.5 / 2.16) * [ord::microns_to_dbu 2.16]}]]
 set margin 2.16
-if {$height <= 84 + 2 * 14} {
+if {$height <= 84 + 2.16 + 2 * 14} {
   fail "core height $height um leaves under 14 um beside the decision macros"
 }
 
@@ -110,12 +110,16 @@ place $sram_a1 [expr {$left + $sram_width + $channel}] [expr {$top - $sram_heigh
 place $sram_b0 [expr {$right - $sram_width}] [expr {$top - $sram_height}] R0
 place $sram_b1 [expr {$right - 2 * $sram_width - $channel}] [expr {$top - $sram_height}] MY
 
+# The upper macros' rd_out[0] pins lie 48 nm above their bottom edge, so abutting macros leave no M4 spacing to the
+# lower macros' obstruction. A 2.16 um gap, split on the M4 track pitch, keeps every pin on a track.
 set decision_width 8.93
 set decision_height 42.0
-place [find_macro u_dec_a0 fakeram7_256x34] [expr {$center_x - $decision_width}] $center_y R0
-place [find_macro u_dec_a1 fakeram7_256x34] [expr {$center_x - $decision_width}] [expr {$center_y - $decision_height}] R0
-place [find_macro u_dec_b0 fakeram7_256x34] $center_x $center_y MY
-place [find_macro u_dec_b1 fakeram7_256x34] $center_x [expr {$center_y - $decision_height}] MY
+set upper_y [expr {$center_y + 0.96}]
+set lower_y [expr {$center_y - 1.2 - $decision_height}]
+place [find_macro u_dec_a0 fakeram7_256x34] [expr {$center_x - $decision_width}] $upper_y R0
+place [find_macro u_dec_a1 fakeram7_256x34] [expr {$center_x - $decision_width}] $lower_y R0
+place [find_macro u_dec_b0 fakeram7_256x34] $center_x $upper_y MY
+place [find_macro u_dec_b1 fakeram7_256x34] $center_x $lower_y MY
 
 set taps_width 33.25
 set taps_x [expr {$center_x - $decision_width - $channel - $taps_width}]

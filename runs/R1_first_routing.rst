@@ -57,4 +57,47 @@ Global routing used 20.2% of the M2 to M7 resources (M2 40%, M3 30%) for 798,240
 Detailed route
 --------------
 
-The first detailed routing, on the database from before the fix and sharing the machine with the clock tree, was stopped in its first iteration. The second took 36 minutes for its first iteration on 14 threads and left 33,961 violations, mostly end-of-line keep-out and short markers on M2, at a peak of 34 GB.
+The first detailed routing, on the database from before the fix and sharing the machine with the clock tree, was stopped in its first iteration. The second ran on 14 threads at a peak of 37 GB:
+
+.. list-table::
+   :header-rows: 1
+
+   * - iteration
+     - violations after it
+     - minutes
+   * - pin access
+     - 
+     - 6
+   * - 0
+     - 33,961
+     - 36
+   * - 1
+     - 4,090
+     - 52
+   * - 2
+     - 2,533
+     - 30
+   * - 3
+     - 68
+     - 14
+   * - 4 and later
+     - 12, 8, then 2 from the sixth on
+     - under 2 each
+
+Most markers of the first three iterations were end-of-line keep-out, spacing and short markers on M2 and M3. The last two did not clear:
+
+.. code-block:: text
+
+   violation type: Metal Spacing
+           srcs: inst:u_dec_b1.u_macro net:dmem_b0_rdata\[0\]
+           bbox = (136.3460, 85.2960) - (136.3700, 85.3440) on Layer M4
+   violation type: Metal Spacing
+           srcs: inst:u_dec_a1.u_macro net:dmem_a0_rdata\[0\]
+           bbox = (118.5100, 85.2960) - (118.5340, 85.3440) on Layer M4
+
+Both lie where the upper decision macros abut the lower ones. The ``rd_out[0]`` pin of a decision macro is 48 nm above its bottom edge, so the wire on the upper macro's pin has no M4 spacing to the lower macro's obstruction, and no route can fix it. The floorplan now leaves a gap of 2.16 um between the pairs (0.96 um above the centre line and 1.2 um below, on the M4 track pitch). With the gap the floorplan stage and its macro, halo, edge and outline checks pass, and the stack is 39.94 um clear of the core edges. This needs a new placement, which has not run, so the detailed route above is the last result of this netlist and floorplan.
+
+Not run
+-------
+
+Finish (fill, final netlist, GDS), the hand-off views, the full ``signoff`` run and the routed-layout checks of the project (routed group slack, final scan shift) did not run on this pass. Detailed routing alone took over two hours on 14 threads, most of it in the first three iterations.
