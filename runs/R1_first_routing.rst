@@ -81,7 +81,7 @@ The first detailed routing, on the database from before the fix and sharing the 
      - 68
      - 14
    * - 4 and later
-     - 12, 8, then 2 from the sixth on
+     - 12, 8, then 2 from the sixth on, to the end of the run
      - under 2 each
 
 Most markers of the first three iterations were end-of-line keep-out, spacing and short markers on M2 and M3. The last two did not clear:
@@ -97,7 +97,12 @@ Most markers of the first three iterations were end-of-line keep-out, spacing an
 
 Both lie where the upper decision macros abut the lower ones. The ``rd_out[0]`` pin of a decision macro is 48 nm above its bottom edge, so the wire on the upper macro's pin has no M4 spacing to the lower macro's obstruction, and no route can fix it. The floorplan now leaves a gap of 2.16 um between the pairs (0.96 um above the centre line and 1.2 um below, on the M4 track pitch). With the gap the floorplan stage and its macro, halo, edge and outline checks pass, and the stack is 39.94 um clear of the core edges. This needs a new placement, which has not run, so the detailed route above is the last result of this netlist and floorplan.
 
+Finish and routed checks
+------------------------
+
+The finish stage ran by hand on the routed database with its two markers: 599,963 fill cells, the final netlist and a GDS of 175 MB. On it, the routed path-group check passed (``enable`` +30.3 ps, ``taps`` +708.0 ps at SS with extracted parasitics) and failed as expected with the period halved and the group ``taps`` left out (``enable`` -469.7 ps). The scan shift through the final netlist passed, 16 chains of 929 to 930 flops.
+
 Not run
 -------
 
-Finish (fill, final netlist, GDS), the hand-off views, the full ``signoff`` run and the routed-layout checks of the project (routed group slack, final scan shift) did not run on this pass. Detailed routing alone took over two hours on 14 threads, most of it in the first three iterations.
+The hand-off views, the full ``signoff`` run and the routed timing of every group at every corner did not run on this pass. Detailed routing alone took 2 h 35 min on 14 threads, most of it in the first three iterations, and wrote its database with the two markers.

@@ -2,13 +2,17 @@
 
 Nilgiri-ITIC is the inter-track interference canceller and retry detector of a hard-drive controller SoC. It takes a window of 8,448 equalized 6-bit samples from each of two adjacent re-read tracks, detects each track with an 8-state Viterbi detector on a programmable 4-tap target, then three more times after cancelling the crosstalk estimated from the other track's decisions, with block-LMS adaptation of the 10-tap crosstalk responses, and returns the cancelled samples and a status beat to the soft detector. It is one flat level, `nilgiri_itic`, on ASAP7 at 1.0 GHz at the SS corner (0.63 V, 100 C), with three detector lanes per track and nine SRAM macros.
 
+![routed layout](runs/layout_routed.png)
+
+The routed and filled design of run R1 (flow commit db05b36, floorplan before the decision-macro gap), made by `scripts/layout_png.py` from the finish stage's DEF. The sample memories stand in the north corners, the decision memories on the centre line and the tap memory at the south edge.
+
 ![placed layout](runs/layout_placed.png)
 
 The placed design of run P3 (commit e4978c5): track A's sample memories in the north-west corner, track B's in the north-east, the four decision memories on the centre line and the tap memory at the south edge. The core is 249.7 um by 166.3 um.
 
 ## Status
 
-The design is not signed off. The RTL is frozen at commit a033aa2 (see the specification, section "RTL freeze"). The flow has run through the clock tree and global routing on that netlist (run R1) and meets its targets there. Detailed routing, the GDS, the hand-off views and the full `signoff` run are not complete; what has and has not run is listed below.
+The design is not signed off. The RTL is frozen at commit a033aa2 (see the specification, section "RTL freeze"). The flow has run through detailed routing and the finish stage (fill, final netlist, GDS) on that netlist (run R1), and meets its timing targets through global routing and in the routed path-group check. Detailed routing left two M4 spacing markers where the upper decision macros abut the lower ones, which no route can clear. The floorplan now leaves a 2.16 um gap between them, and the placement and routing of that floorplan have not run yet. The hand-off views and the full `signoff` run have not run; what has and has not run is listed below.
 
 | target | limit | measured | run, commit |
 |---|---|---|---|
@@ -20,16 +24,18 @@ The design is not signed off. The RTL is frozen at commit a033aa2 (see the speci
 | setup slack at SS after global route | at least 0 | +11.5 ps (`enable` +38.5, `taps` +670.7) | R1, db05b36 |
 | hold slack at FF after global route | at least 0 | +10.0 ps, shift paths included | R1, db05b36 |
 | global-route overflow | none | none, 20.2% of M2 to M7 used | R1, db05b36 |
-| routed setup slack of `enable` and `taps` at SS | positive | not measured (no routed database yet) | |
+| detailed-route markers | none | 2 (M4 spacing at the decision-macro abutment), 2 h 35 min on 14 threads, 37 GB peak | R1, db05b36 |
+| routed setup slack of `enable` and `taps` at SS | positive | +30.3 ps and +708.0 ps (`make group-slack`, extracted) | R1, db05b36 |
+| scan shift through the final netlist | 16 chains | 16 chains of 929 to 930 flops, 14,871 flops (`make scan-shift-final`) | R1, db05b36 |
 | cells at synthesis | about 50,000 (requirements), 100,000 planned (locked limits) | 97,739 | P4, a033aa2 |
 | cells after the tree and hold repair | | 104,024, SLVT 10.6% | R1, db05b36 |
 | starting utilization | 54% | 54.18% | P4, a033aa2 |
 | outline | 3:2, north edge long | core 250.560 x 166.320 um, die 254.880 x 170.640 um (43,493 um2) | P4, a033aa2 |
 | scan chains | 16 | 16 of 928 to 929 flops | P3, e4978c5 |
 | equivalence of the global-route netlist with the synthesized one | proved | proved (sign-off `equiv`, scan_en held low) | R1, db05b36 |
-| bench, coverage, mutants | pass | pass, 4 survivors listed in the verification plan | bench runs, b15d0fb |
+| bench (9 runs), coverage, mutants | pass; 90% of lines and branches; 85% and 70% of mutants | pass; 99.8% of lines, 99.1% of branches; 28 of 30 and 18 of 20 mutants caught, 4 survivors listed in the verification plan | `signoff run --only lock,design,bench,coverage,mutants`, e31ee45 |
 | early sign-off (constraints and taps) | pass | pass | P3, e4978c5 |
-| routed timing, IR drop, power, DRC, LVS, the full `signoff` run | sign-off | not run yet | |
+| routed timing of all groups, IR drop, power, DRC, LVS, the hand-off views, the full `signoff` run | sign-off | not run yet | |
 
 The block is one flat level, so its sign-off timing is already flat, and no hierarchical timing applies.
 
