@@ -95,7 +95,7 @@ Most markers of the first three iterations were end-of-line keep-out, spacing an
            srcs: inst:u_dec_a1.u_macro net:dmem_a0_rdata\[0\]
            bbox = (118.5100, 85.2960) - (118.5340, 85.3440) on Layer M4
 
-Both lie where the upper decision macros abut the lower ones. The ``rd_out[0]`` pin of a decision macro is 48 nm above its bottom edge, so the wire on the upper macro's pin has no M4 spacing to the lower macro's obstruction, and no route can fix it. The floorplan now leaves a gap of 2.16 um between the pairs (0.96 um above the centre line and 1.2 um below, on the M4 track pitch). With the gap the floorplan stage and its macro, halo, edge and outline checks pass, and the stack is 39.94 um clear of the core edges. This needs a new placement, which has not run, so the detailed route above is the last result of this netlist and floorplan.
+Both lie where the upper decision macros abut the lower ones. The ``rd_out[0]`` pin of a decision macro is 48 nm above its bottom edge, so the wire on the upper macro's pin has no M4 spacing to the lower macro's obstruction, and no route can fix it. The floorplan now leaves a gap of 2.16 um between the pairs (0.96 um above the centre line and 1.2 um below, on the M4 track pitch). With the gap the floorplan stage and its macro, halo, edge and outline checks pass, and the stack is 39.94 um clear of the core edges. A placement of the new floorplan (commit e31ee45, 8 threads) gave +40.7 ps at SS (``enable`` +148.3, ``taps`` +729.3, TNS 0), and the floorplan and scan check passes on it. The clock tree and routing of that placement have not run, so the detailed route above is the last routed result.
 
 Finish and routed checks
 ------------------------

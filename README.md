@@ -12,7 +12,7 @@ The placed design of run P3 (commit e4978c5): track A's sample memories in the n
 
 ## Status
 
-The design is not signed off. The RTL is frozen at commit a033aa2 (see the specification, section "RTL freeze"). The flow has run through detailed routing and the finish stage (fill, final netlist, GDS) on that netlist (run R1), and meets its timing targets through global routing and in the routed path-group check. Detailed routing left two M4 spacing markers where the upper decision macros abut the lower ones, which no route can clear. The floorplan now leaves a 2.16 um gap between them, and the placement and routing of that floorplan have not run yet. The hand-off views and the full `signoff` run have not run; what has and has not run is listed below.
+The design is not signed off. The RTL is frozen at commit a033aa2 (see the specification, section "RTL freeze"). The flow has run through detailed routing and the finish stage (fill, final netlist, GDS) on that netlist (run R1), and meets its timing targets through global routing and in the routed path-group check. Detailed routing left two M4 spacing markers where the upper decision macros abut the lower ones, which no route can clear. The floorplan now leaves a 2.16 um gap between them. Its placement gave +40.7 ps at SS (run R1's record), and its clock tree and routing have not run yet. The hand-off views and the full `signoff` run have not run; what has and has not run is listed below.
 
 | target | limit | measured | run, commit |
 |---|---|---|---|
