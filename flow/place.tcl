@@ -64,6 +64,16 @@ for {set i 0} {$i < 16} {incr i} {
     remove_unloaded $tie
   }
 }
+
+# tie cells
+# Synthesis maps every constant of the flat netlist to one tie cell, whose net then spans the die: on run R2 the
+# routed tie-low net (13 loads, nine of them SRAM data inputs) reached a slew of 0.347 ns at u_seq.state[4]/D against
+# the 0.32 ns limit. A tie cell has no timing arc, so only a shorter net helps. Each load gets a tie cell of its own,
+# which global placement then puts beside it.
+foreach {cell port} {TIELOx1_ASAP7_75t_L L TIEHIx1_ASAP7_75t_L H} {
+  set lib_cell [lindex [get_lib_cells */$cell] 0]
+  repair_tie_fanout -separation 0.5 -verbose [get_name [get_property $lib_cell library]]/$cell/$port
+}
 global_connect
 check_supply
 
