@@ -51,9 +51,9 @@ $(BUILD)/route/nilgiri_itic.odb: $(BUILD)/droute.inputs.sha
 	mkdir -p $(BUILD)/route
 	$(FLOW_ENV) openroad -no_splash -exit -threads $(DROUTE_THREADS) flow/droute.tcl 2>&1 | tee $(BUILD)/route/droute.log
 
-# The timing ECO routes again with the detailed router's thread count. Its repair is off by default (see
-# flow/eco.tcl): with ECO_REPAIR = 0 it times the routed layout and passes the database on.
-ECO_REPAIR ?= 0
+# The timing ECO runs with the detailed router's thread count. By default it repairs hold by threshold swaps only (see
+# flow/eco.tcl), which leave the routed wires as they are.
+ECO_REPAIR ?= vt
 $(BUILD)/eco/nilgiri_itic.odb: $(BUILD)/eco.inputs.sha
 	mkdir -p $(BUILD)/eco
 	$(FLOW_ENV) ECO_REPAIR=$(ECO_REPAIR) openroad -no_splash -exit -threads $(DROUTE_THREADS) flow/eco.tcl 2>&1 | tee $(BUILD)/eco/eco.log

@@ -1,10 +1,15 @@
 source [file join [file dirname [info script]] common.tcl]
 
 # Timing ECO on the routed database
-# The routed layout is timed as sign-off times it (the detailed route stage's extraction with the platform's rules,
-# SS for setup and slew, FF for hold). Slew, capacitance, setup and hold misses are repaired with a few ps to spare; only new and resized cells
-# may move, and only the nets whose pins were added, resized or moved are routed again. With nothing to repair the
-# routed database passes through unchanged.
+# The routed layout is timed as sign-off times it: the detailed route stage's extraction with the platform's rules, at
+# SS, TT and FF, with the scan enable free so that the shift paths count. ECO_REPAIR selects what is done with the
+# misses:
+#   vt (the default)  hold misses are repaired by threshold swaps alone. ASAP7's three threshold flavours of a cell
+#                     have the same outline and pin shapes (their abstracts differ only in the threshold implant
+#                     layer), so a swap leaves every routed wire as it is and nothing is routed again.
+#   0                 the routed database passes through unchanged.
+#   1                 slew, capacitance, setup and hold are repaired with buffers and sizing, the changed cells are
+#                     legalized and their nets routed again incrementally. On run R2 this route failed (see below).
 
 suppress_message STA 1111
 suppress_message STA 1140
@@ -15,7 +20,7 @@ set block [ord::get_db_block]
 set out_dir $build/eco
 file mkdir $out_dir/reports
 
-read_corners {ss ff}
+read_corners {ss tt ff}
 set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFL* DFFASRHQN* DHL* DLL*}
 source $platform/setRC.tcl
 set_routing_layers -signal M2-M7 -clock M4-M7
@@ -38,7 +43,7 @@ proc extract_routed {spef} {
   global platform
   extract_parasitics -ext_model_file $platform/rcx_patterns.rules
   write_spef $spef
-  foreach corner {ss ff} {
+  foreach corner {ss tt ff} {
     read_spef -corner $corner $spef
   }
 }
@@ -52,7 +57,7 @@ proc timing_line {label} {
 # The parasitics are the detailed route stage's extraction of this database: extract_parasitics in this session would
 # drop the router's patches from the database that the stage writes (run R2: 25,244 V1 enclosure and 2,500 spacing
 # markers in sign-off's drc, and 23 wires missing from the GDS).
-foreach corner {ss ff} {
+foreach corner {ss tt ff} {
   read_spef -corner $corner $build/route/nilgiri_itic.spef
 }
 set before [timing_line before]
@@ -60,19 +65,129 @@ report_check_types -max_slew -max_capacitance -violators > $out_dir/reports/elec
 set slew_before [regexp -all {VIOLATED} [exec cat $out_dir/reports/electrical.before.rpt]]
 puts "$before, slew and capacitance misses $slew_before"
 
-# The repair is off unless ECO_REPAIR is 1. On run R2 its incremental detailed route, after 14 cells had changed,
-# reported 1,250,943 markers at 30% of its first iteration and reached 43 GB, and was stopped; until that is
-# understood the stage only times the routed layout and passes the database on unchanged.
-if {![info exists ::env(ECO_REPAIR)] || $::env(ECO_REPAIR) ne "1"} {
-  puts "ECO: repair is off (ECO_REPAIR is not 1); the routed database passes through unchanged"
-  file copy -force $build/route/nilgiri_itic.odb $out_dir/nilgiri_itic.odb
+set mode [expr {[info exists ::env(ECO_REPAIR)] ? $::env(ECO_REPAIR) : "vt"}]
+if {$mode ni {vt 0 1}} {
+  fail "ECO_REPAIR is $mode, not vt, 0 or 1"
+}
+
+# The wires are the detailed route's, so its database and extraction are passed on.
+proc pass_routed {} {
+  global build out_dir
   file copy -force $build/route/nilgiri_itic.spef $out_dir/nilgiri_itic.spef
+}
+
+if {$mode eq "0"} {
+  puts "ECO: repair is off (ECO_REPAIR is 0); the routed database passes through unchanged"
+  file copy -force $build/route/nilgiri_itic.odb $out_dir/nilgiri_itic.odb
+  pass_routed
   # file copy keeps the source's date, which make would take for an out-of-date stage
   file mtime $out_dir/nilgiri_itic.odb [clock seconds]
   write_timing_summary $out_dir [list "$before slew_cap_misses $slew_before" "eco repair off"]
   exit 0
 }
 
+# threshold swaps for hold
+# Each hold miss (slack under the margin at any corner) is walked back from its endpoint to the launching register:
+# the register and every cell between are candidates, nearest the endpoint first. A candidate moves one step slower
+# (SLVT to LVT, LVT to RVT) and the swap is kept only if the endpoint gains and the worst setup slack stays at or
+# above the lower of its value before the ECO and the setup floor; otherwise it is undone. Slower cells only delay
+# data, so no other hold check can lose. Rounds repeat until no miss is left or no swap helps.
+if {$mode eq "vt"} {
+  set hold_margin 3.0
+  set setup_floor 10.0
+  set setup_before [sta::time_sta_ui [sta::worst_slack_cmd max]]
+  set setup_limit [expr {min($setup_before, $setup_floor)}]
+  set slower {SL L L R R R}
+
+  proc hold_slack {pin} {
+    set worst ""
+    foreach end [find_timing_paths -path_delay min -to $pin -group_path_count 1 -endpoint_path_count 1] {
+      set slack [sta::time_sta_ui [$end slack]]
+      if {$worst eq "" || $slack < $worst} {
+        set worst $slack
+      }
+    }
+    return $worst
+  }
+
+  proc data_cells {end} {
+    set cells {}
+    foreach pin [lrange [[$end path] pins] 1 end] {
+      set name [get_full_name $pin]
+      if {[regexp {/(CLK|clk)$} $name]} break
+      if {[get_property $pin direction] eq "output"} {
+        lappend cells [get_full_name [get_cells -of_objects $pin]]
+      }
+    }
+    return $cells
+  }
+
+  set swaps {}
+  set log [open $out_dir/reports/vt_swaps.txt w]
+  puts $log [format "%-60s %-26s %-26s %9s %9s %9s" instance from to hold_was hold_now setup_wns]
+  for {set round 1} {$round <= 20} {incr round} {
+    set ends [find_timing_paths -path_delay min -slack_max $hold_margin -group_path_count 1000 -endpoint_path_count 1]
+    if {![llength $ends]} break
+    # A swap rebuilds the timing graph's edges of the cell, so the path ends are read out before any swap.
+    set misses {}
+    foreach end $ends {
+      set endpoint [get_full_name [[$end path] pin]]
+      if {![dict exists $misses $endpoint]} {
+        dict set misses $endpoint [data_cells $end]
+      }
+    }
+    set progress 0
+    dict for {endpoint cells} $misses {
+      set pin [get_pins $endpoint]
+      set was [hold_slack $pin]
+      if {$was eq "" || $was >= $hold_margin} continue
+      foreach name $cells {
+        set master [get_property [get_cells $name] ref_name]
+        if {![regexp {^(.*_ASAP7_75t_)(SL|L|R)$} $master -> base vt]} continue
+        set next [dict get $slower $vt]
+        if {$next eq $vt} continue
+        set target [lindex [get_lib_cells */$base$next] 0]
+        if {$target eq ""} continue
+        replace_cell [get_cells $name] $target
+        set now [hold_slack $pin]
+        set setup [sta::time_sta_ui [sta::worst_slack_cmd max]]
+        if {$now > $was + 0.1 && $setup >= $setup_limit} {
+          lappend swaps $name
+          puts $log [format "%-60s %-26s %-26s %9.1f %9.1f %9.1f" $name $master $base$next $was $now $setup]
+          set was $now
+          set progress 1
+          if {$was >= $hold_margin} break
+        } else {
+          replace_cell [get_cells $name] [lindex [get_lib_cells */$master] 0]
+        }
+      }
+    }
+    if {!$progress} break
+  }
+  close $log
+  set left [llength [find_timing_paths -path_delay min -slack_max $hold_margin -group_path_count 1000 \
+    -endpoint_path_count 1]]
+  set after [timing_line after]
+  report_check_types -max_slew -max_capacitance -violators > $out_dir/reports/electrical.after.rpt
+  set slew_after [regexp -all {VIOLATED} [exec cat $out_dir/reports/electrical.after.rpt]]
+  puts "ECO: [llength $swaps] threshold swaps, $left endpoints left under the $hold_margin ps hold margin"
+  puts [exec cat $out_dir/reports/vt_swaps.txt]
+  if {$left} {
+    puts "WARNING: $left hold endpoints are left under the margin, see $out_dir/reports/vt_swaps.txt"
+  }
+  # Nothing but masters changed, so no wire and no extraction is touched.
+  write_db $out_dir/nilgiri_itic.odb
+  pass_routed
+  write_timing_summary $out_dir [list \
+    "$before slew_cap_misses $slew_before" \
+    "$after slew_cap_misses $slew_after" \
+    "eco_vt_swaps [llength $swaps] hold_endpoints_under_margin $left"]
+  exit 0
+}
+
+# The repair with re-route (ECO_REPAIR = 1). On run R2 its incremental detailed route, after 14 cells had changed,
+# reported 1,250,943 markers at 30% of its first iteration and reached 43 GB, and was stopped; the cause is not
+# known.
 # the placement before the repair
 array set was {}
 foreach inst [$block getInsts] {
