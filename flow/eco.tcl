@@ -90,8 +90,9 @@ if {$mode eq "0"} {
 # Each hold miss (slack under the margin at any corner) is walked back from its endpoint to the launching register:
 # the register and every cell between are candidates, nearest the endpoint first. A candidate moves one step slower
 # (SLVT to LVT, LVT to RVT) and the swap is kept only if the endpoint gains and the worst setup slack stays at or
-# above the lower of its value before the ECO and the setup floor; otherwise it is undone. Slower cells only delay
-# data, so no other hold check can lose. Rounds repeat until no miss is left or no swap helps.
+# above the lower of its value before the ECO and the setup floor; otherwise it is undone. A swapped register's own
+# hold and setup times change too, so every endpoint is timed again in the next round and at the end. Rounds repeat
+# until no miss is left or no swap helps.
 if {$mode eq "vt"} {
   set hold_margin 3.0
   set setup_floor 10.0
