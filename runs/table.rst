@@ -94,3 +94,14 @@ Placed timing is at SS with ideal clocks, 5% derates and 30 ps of setup uncertai
      - 0 router markers; sign-off drc failed on dropped router patches
      - 41,673
      - R2_full_pass
+   * - R3
+     - a033aa2, flow 2287b41 on R2's routed layout
+     - ECO, GDS, views, full sign-off
+     - 105,676
+     - 17.0 (sign-off)
+     - 0.0
+     - +3.1 ps (sign-off, worst corner)
+     - none
+     - sign-off drc, lvs, routing pass
+     - 41,673
+     - R3_threshold_eco

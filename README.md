@@ -12,14 +12,14 @@ The placed design of run P3 (commit e4978c5): track A's sample memories in the n
 
 ## Status
 
-The design is not signed off. The RTL is frozen at commit a033aa2 (see the specification, section "RTL freeze"). Run R2 took it through every stage to GDS and the hand-off views, and through one full `signoff run --record` in both modes at SS, TT and FF (flow commit 08224f0 with the timing ECO's repair off; record runs/R2_full_pass.rst, figures in runs/signoff.csv). Its verdict was SIGNOFF FAIL, with five checks failing. The slack and electrical misses are rows of `signoff/pending`; drc, lvs and routing came from a fault of the ECO stage that is now fixed, and pass on the corrected layout:
+The design is not signed off. The RTL is frozen at commit a033aa2 (see the specification, section "RTL freeze").
 
-- `slack`: hold -17.9 ps at SS, -9.6 at TT, -7.2 at FF on one scan path into an SI pin (and two SRAM write-data inputs at FF). Setup passes at every corner.
-- `electrical`: one pin at 0.347 ns of slew against 0.32 ns.
-- `drc` and `lvs`: 25,244 V1 enclosure and about 2,600 spacing markers, and 23 wires missing from the GDS. The ECO stage had extracted parasitics in its session before writing its database, which drops the router's patches; it now copies the routed database unchanged (commit 26e2a00). On the layout made so, `signoff run --only lvs,drc,routing` passes all three (drc on the deck's 94 windows of 468). That layout has not had a full sign-off run.
-- `routing`: the router's checker on that database, whose patches were dropped (about 9,800 corner-spacing markers); it passes on the corrected layout.
+Run R3 (record runs/R3_threshold_eco.rst) took run R2's routed layout through the timing ECO's new default, hold repair by threshold swaps that keep every routed wire (flow commit 2287b41), then finish, the views, one full `signoff run --record` in both modes at SS, TT and FF, and the project's own checks, all by one `make signoff`. 25 checks passed; setup (+17.0 ps) and hold (+3.1 ps, from -17.9 in R2) pass at every corner. What is left:
 
-The timing ECO's repair fixed the slew and most of the hold miss on the routed database, but its incremental detailed route failed and was stopped, so the repair is off (`ECO_REPAIR` = 0) until that is understood.
+- `electrical` is open on its row of `signoff/pending`: one pin, `u_seq.state[4]/D`, at 0.347 ns of slew against 0.32 ns, on the single tie-low net that synthesis makes for the flat netlist. A tie cell has no timing arc, so only a shorter net helps; placement now gives each constant load a tie cell of its own (flow commit 17b8b21), which needs a new placement and routing (run R4).
+- `slack` failed in that run only because its hold row in `signoff/pending` had nothing left to cover; the row was removed, and `signoff run --only lock,slack,electrical` on the same layout then passed lock and slack and left electrical open.
+- `lock` was N/A in the full run, which ran in a clone outside the project's own folder; it passes from the project's folder.
+- `make signoff` from a clean checkout has not yet reached a sign-off verdict. Run R4 is that run: a fresh clone of flow commit 17b8b21 with an empty build folder, with the tie-cell placement.
 
 | target | limit | measured | run, commit |
 |---|---|---|---|
@@ -30,6 +30,8 @@ The timing ECO's repair fixed the slew and most of the hold miss on the routed d
 | clock pin slew at TT | at most 60 ps | 35.3 ps after the tree | R2, 08224f0 |
 | setup slack at SS after global route | at least 0 | +20.2 ps (`enable` +55.6, `taps` +677.3) | R2, 08224f0 |
 | hold slack at FF after global route | at least 0 | -7.9 ps, one SRAM data input, shift paths included | R2, 08224f0 |
+| hold slack, sign-off, SS, TT and FF, both modes | at least 0 | +3.1 ps after 7 threshold swaps (R2: -17.9 ps at SS) | R3, 2287b41 |
+| setup slack, sign-off, SS, TT and FF, both modes | at least 0 | +17.0 ps | R3, 2287b41 |
 | global-route overflow | none | none, 20.3% of M2 to M7 used | R2, 08224f0 |
 | detailed-route markers | none | 0, 2 h 33 min on 14 threads, 37.4 GB peak | R2, 08224f0 |
 | routed setup slack of `enable` and `taps` at SS | positive | +78.2 ps and +683.6 ps (flow, extracted) | R2, 08224f0 |
@@ -39,9 +41,9 @@ The timing ECO's repair fixed the slew and most of the hold miss on the routed d
 | cells at synthesis | about 50,000 (requirements), 100,000 planned (locked limits) | 97,739 | P4, a033aa2 |
 | starting utilization | 54% | 54.18% | P4, a033aa2 |
 | outline | 3:2, north edge long | core 250.560 x 166.320 um (41,673 um2), die 254.880 x 170.640 um (43,493 um2) | P4, a033aa2 |
-| full `signoff run` | SIGNOFF PASS | SIGNOFF FAIL: slack, electrical, drc, lvs, routing fail, every other check passes; see above | R2, 08224f0 |
-| lvs, drc, routing on the corrected layout | pass | pass (`signoff run --only lvs,drc,routing`) | R2, 26e2a00 |
-| bench (9 runs), coverage, mutants | pass; 90% of lines and branches; 85% and 70% of mutants | pass; 99.8% of lines, 99.1% of branches; 28 of 30 and 18 of 20 caught, 4 survivors listed in the verification plan | full run R2, 08224f0 |
+| full `signoff run` | SIGNOFF PASS | SIGNOFF FAIL: 25 checks pass; slack failed only on its stale hold row (removed since, then passed); electrical open on one tie-net pin; see above | R3, 2287b41 |
+| slew on the tie-low net | at most 0.32 ns | 0.347 ns at `u_seq.state[4]/D` (open) | R3, 2287b41 |
+| bench (9 runs), coverage, mutants | pass; 90% of lines and branches; 85% and 70% of mutants | pass; 99.8% of lines, 99.1% of branches; 28 of 30 and 18 of 20 caught, 4 survivors listed in the verification plan | full run R2, 08224f0; passed again in R3 |
 
 The block is one flat level, so its sign-off timing is already flat, and no hierarchical timing applies.
 
@@ -77,3 +79,5 @@ The project needs the `signoff` command installed on the build machine; it is th
 | `make checks`, `make checks-bad` | the project's own checks (scan shift, four-state reset check, skew, Vt share, utilization, outline, routed path-group slack) and their failing cases |
 
 Runs are pinned to `THREADS` (default 8), and detailed routing to `DROUTE_THREADS` (default 14).
+
+The timing ECO's `ECO_REPAIR` is `vt` by default (hold repair by threshold swaps, which keep the routed wires); `0` passes the routed database through, and `1` repairs with buffers and sizing and routes the changed nets again, which failed on run R2 and is kept only for study.
