@@ -165,6 +165,53 @@ if {$mode eq "vt"} {
     }
     if {!$progress} break
   }
+
+  # threshold swaps for slew
+  # A pin over its slew limit at any corner has the driver of its net moved one step faster (RVT to LVT, LVT to
+  # SLVT). The swap is kept only if that pin's worst slew falls and the worst hold slack stays at or above the lower
+  # of its value before the swap and the hold margin; otherwise it is undone. A tie cell has no timing arc, so a pin
+  # on a tie net cannot be helped this way (runs R2 and R3). In the swap report its hold columns are the worst hold slack
+  # of the design before and after the swap.
+  set faster {R L L SL SL SL}
+  proc over_slew {file} {
+    report_check_types -max_slew -violators > $file
+    set handle [open $file]
+    set pins {}
+    foreach line [split [read $handle] "\n"] {
+      if {[regexp {^(\S+)\s+[-0-9.]+\s+[-0-9.]+\s+[-0-9.]+\s+\(VIOLATED\)} $line -> pin]} {
+        lappend pins $pin
+      }
+    }
+    close $handle
+    return [lsort -unique $pins]
+  }
+  proc worst_slew {pin} {
+    return [get_property [get_pins $pin] slew_max]
+  }
+  foreach pin [over_slew $out_dir/reports/slew.eco.rpt] {
+    set was [worst_slew $pin]
+    set drivers [get_pins -quiet -of_objects [get_nets -of_objects [get_pins $pin]] -filter "direction == output"]
+    foreach driver $drivers {
+      set name [get_full_name [get_cells -of_objects $driver]]
+      set master [get_property [get_cells $name] ref_name]
+      if {![regexp {^(.*_ASAP7_75t_)(SL|L|R)$} $master -> base vt]} continue
+      set next [dict get $faster $vt]
+      if {$next eq $vt} continue
+      set target [lindex [get_lib_cells */$base$next] 0]
+      if {$target eq ""} continue
+      set hold_was [sta::time_sta_ui [sta::worst_slack_cmd min]]
+      replace_cell [get_cells $name] $target
+      set now [worst_slew $pin]
+      set hold_now [sta::time_sta_ui [sta::worst_slack_cmd min]]
+      if {$now < $was && $hold_now >= min($hold_was, $hold_margin)} {
+        lappend swaps $name
+        puts $log [format "%-60s %-26s %-26s %9.1f %9.1f %9.1f  slew at %s, ps: %.1f to %.1f" $name $master \
+          $base$next $hold_was $hold_now [sta::time_sta_ui [sta::worst_slack_cmd max]] $pin $was $now]
+      } else {
+        replace_cell [get_cells $name] [lindex [get_lib_cells */$master] 0]
+      }
+    }
+  }
   close $log
   set left [llength [find_timing_paths -path_delay min -slack_max $hold_margin -group_path_count 1000 \
     -endpoint_path_count 1]]
