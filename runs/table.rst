@@ -105,3 +105,14 @@ Placed timing is at SS with ideal clocks, 5% derates and 30 ps of setup uncertai
      - sign-off drc, lvs, routing pass
      - 41,673
      - R3_threshold_eco
+   * - R4
+     - a033aa2, flow 17b8b21 (ECO 3f4ca8a)
+     - GDS, views, sign-off layout and timing checks
+     - 106,320 after global route
+     - 10.4 (sign-off)
+     - 0.0
+     - +4.1 ps (sign-off, worst corner)
+     - none
+     - 0 router markers; sign-off drc, lvs, routing pass
+     - 41,673
+     - R4_clean_pass

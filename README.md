@@ -4,7 +4,7 @@ Nilgiri-ITIC is the inter-track interference canceller and retry detector of a h
 
 ![routed layout](runs/layout_routed.png)
 
-The routed and filled design of run R2 (flow commit 08224f0, RTL a033aa2), made by `scripts/layout_png.py` from the finish stage's DEF. The sample memories stand in the north corners, the four decision memories on the centre line with a 2.16 um gap between the pairs, and the tap memory at the south edge.
+The routed and filled design of run R4 (flow commit 17b8b21 through detailed route and 3f4ca8a after it, RTL a033aa2), made by `scripts/layout_png.py` from the finish stage's DEF. The sample memories stand in the north corners, the four decision memories on the centre line with a 2.16 um gap between the pairs, and the tap memory at the south edge.
 
 ![placed layout](runs/layout_placed.png)
 
@@ -14,12 +14,12 @@ The placed design of run P3 (commit e4978c5): track A's sample memories in the n
 
 The design is not signed off. The RTL is frozen at commit a033aa2 (see the specification, section "RTL freeze").
 
-Run R3 (record runs/R3_threshold_eco.rst) took run R2's routed layout through the timing ECO's new default, hold repair by threshold swaps that keep every routed wire (flow commit 2287b41), then finish, the views, one full `signoff run --record` in both modes at SS, TT and FF, and the project's own checks, all by one `make signoff`. 25 checks passed; setup (+17.0 ps) and hold (+3.1 ps, from -17.9 in R2) pass at every corner. What is left:
+Run R3 (record runs/R3_threshold_eco.rst) took run R2's routed layout through the timing ECO's new default, hold repair by threshold swaps that keep every routed wire (flow commit 2287b41), then finish, the views, one full `signoff run --record` in both modes at SS, TT and FF, and the project's own checks, all by one `make signoff`. 25 checks passed; setup (+17.0 ps) and hold (+3.1 ps, from -17.9 in R2) passed at every corner. `slack` failed in that run only because its hold row in `signoff/pending` had nothing left to cover (the row was removed, and slack then passed), `electrical` was open on one pin of the single tie-low net (0.347 ns against 0.32 ns), and `lock` was N/A because that clone lay outside the project's own folder.
 
-- `electrical` is open on its row of `signoff/pending`: one pin, `u_seq.state[4]/D`, at 0.347 ns of slew against 0.32 ns, on the single tie-low net that synthesis makes for the flat netlist. A tie cell has no timing arc, so only a shorter net helps; placement now gives each constant load a tie cell of its own (flow commit 17b8b21), which needs a new placement and routing (run R4).
-- `slack` failed in that run only because its hold row in `signoff/pending` had nothing left to cover; the row was removed, and `signoff run --only lock,slack,electrical` on the same layout then passed lock and slack and left electrical open.
-- `lock` was N/A in the full run, which ran in a clone outside the project's own folder; it passes from the project's folder.
-- `make signoff` from a clean checkout has not yet reached a sign-off verdict. Run R4 is that run: a fresh clone of flow commit 17b8b21 with an empty build folder, with the tie-cell placement.
+Run R4 (record runs/R4_clean_pass.rst) is the first pass from a fresh clone with an empty build folder, with a tie cell for each constant load (flow commit 17b8b21). Detailed route ended with 0 markers; the ECO stage made one hold swap. `signoff run --only lock,lvs,drc,slack,electrical,routing` on its final layout: lock, lvs (7 of 7), drc (3 of 3, on the deck's windows), slack (36 of 36: setup +10.4 ps, hold +4.1 ps at the worst corner and mode) and routing (6 of 6) passed, and electrical stayed open on its row (verdict SIGNOFF PARTIAL, as `--only` gives). What is open:
+
+- `electrical`: one pin at SS, `hold4678/Y`, a hold buffer before an SRAM data input, at 0.336 ns against 0.32 ns (row in `signoff/pending`). The ECO stage now also repairs slew by threshold swaps (flow commit e6448c8); on R4's routed database it takes that pin to 0.272 ns with hold unchanged, which has not yet been through sign-off.
+- The full sign-off has not run on R4's layout, and no single `make signoff` from a clean checkout has yet run from synthesis to the verdict: R4 ran as one invocation through detailed route and a second, in a fresh clone of the later flow, from the ECO stage on (the whole chain takes about 5 hours on this machine, sign-off included).
 
 | target | limit | measured | run, commit |
 |---|---|---|---|
@@ -42,7 +42,10 @@ Run R3 (record runs/R3_threshold_eco.rst) took run R2's routed layout through th
 | starting utilization | 54% | 54.18% | P4, a033aa2 |
 | outline | 3:2, north edge long | core 250.560 x 166.320 um (41,673 um2), die 254.880 x 170.640 um (43,493 um2) | P4, a033aa2 |
 | full `signoff run` | SIGNOFF PASS | SIGNOFF FAIL: 25 checks pass; slack failed only on its stale hold row (removed since, then passed); electrical open on one tie-net pin; see above | R3, 2287b41 |
-| slew on the tie-low net | at most 0.32 ns | 0.347 ns at `u_seq.state[4]/D` (open) | R3, 2287b41 |
+| slew on the tie-low net | at most 0.32 ns | 0.347 ns at `u_seq.state[4]/D` (R3); no tie-net pin over the limit after a tie cell for each load (R4) | R3, 2287b41; R4, 17b8b21 |
+| slew, sign-off, all pins | at most 0.32 ns | one pin, `hold4678/Y`, 0.336 ns at SS (open); 0.272 ns after the ECO's slew swap, not yet through sign-off | R4, 3f4ca8a; swap e6448c8 |
+| lock, lvs, drc, slack, routing on R4's layout | pass | pass; setup +10.4 ps, hold +4.1 ps, 628,250 um of wire (`signoff run --only`) | R4, 17b8b21 and 3f4ca8a |
+| detailed-route markers, R4 | none | 0, 2 h 22 min on 14 threads, 37.4 GB peak | R4, 17b8b21 |
 | bench (9 runs), coverage, mutants | pass; 90% of lines and branches; 85% and 70% of mutants | pass; 99.8% of lines, 99.1% of branches; 28 of 30 and 18 of 20 caught, 4 survivors listed in the verification plan | full run R2, 08224f0; passed again in R3 |
 
 The block is one flat level, so its sign-off timing is already flat, and no hierarchical timing applies.
