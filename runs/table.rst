@@ -116,3 +116,14 @@ Placed timing is at SS with ideal clocks, 5% derates and 30 ps of setup uncertai
      - 0 router markers; sign-off drc, lvs, routing pass
      - 41,673
      - R4_clean_pass
+   * - R5
+     - a033aa2, flow 3df1fd5
+     - one ``make signoff`` from a fresh clone: GDS, views, full sign-off, own checks
+     - 106,320 after global route
+     - 10.4 (sign-off)
+     - 0.0
+     - +4.1 ps (sign-off, worst corner)
+     - none
+     - 0 router markers; sign-off drc, lvs, routing pass; clocks fails on 4 clock pins
+     - 41,673
+     - R5_make_signoff

@@ -4,7 +4,7 @@ Nilgiri-ITIC is the inter-track interference canceller and retry detector of a h
 
 ![routed layout](runs/layout_routed.png)
 
-The routed and filled design of run R4 (flow commit 17b8b21 through detailed route and 3f4ca8a after it, RTL a033aa2), made by `scripts/layout_png.py` from the finish stage's DEF. The sample memories stand in the north corners, the four decision memories on the centre line with a 2.16 um gap between the pairs, and the tap memory at the south edge.
+The routed and filled design of run R5 (one `make signoff` from a fresh clone of commit 3df1fd5, RTL a033aa2), made by `scripts/layout_png.py` from the finish stage's DEF. The sample memories stand in the north corners, the four decision memories on the centre line with a 2.16 um gap between the pairs, and the tap memory at the south edge.
 
 ![placed layout](runs/layout_placed.png)
 
@@ -14,39 +14,36 @@ The placed design of run P3 (commit e4978c5): track A's sample memories in the n
 
 The design is not signed off. The RTL is frozen at commit a033aa2 (see the specification, section "RTL freeze").
 
-Run R3 (record runs/R3_threshold_eco.rst) took run R2's routed layout through the timing ECO's new default, hold repair by threshold swaps that keep every routed wire (flow commit 2287b41), then finish, the views, one full `signoff run --record` in both modes at SS, TT and FF, and the project's own checks, all by one `make signoff`. 25 checks passed; setup (+17.0 ps) and hold (+3.1 ps, from -17.9 in R2) passed at every corner. `slack` failed in that run only because its hold row in `signoff/pending` had nothing left to cover (the row was removed, and slack then passed), `electrical` was open on one pin of the single tie-low net (0.347 ns against 0.32 ns), and `lock` was N/A because that clone lay outside the project's own folder.
+Run R5 (record runs/R5_make_signoff.rst) is one `make signoff` from a fresh clone with an empty build folder, at the Makefile's pinned thread counts: every stage from synthesis to GDS and the hand-off views, the full `signoff run --record` in both modes at SS, TT and FF, and the project's own checks with their failing cases. It took 5 hours 39 minutes. Sign-off passed 27 checks, among them lvs, drc, routing, electrical, slack (setup +10.4 ps, hold +4.1 ps at the worst corner and mode), gatesim, equiv, rtl, bench, coverage and mutants, and failed one:
 
-Run R4 (record runs/R4_clean_pass.rst) is the first pass from a fresh clone with an empty build folder, with a tie cell for each constant load (flow commit 17b8b21). Detailed route ended with 0 markers; the ECO stage made one hold swap. `signoff run --only lock,lvs,drc,slack,electrical,routing` on its final layout: lock, lvs (7 of 7), drc (3 of 3, on the deck's windows), slack (36 of 36: setup +10.4 ps, hold +4.1 ps at the worst corner and mode) and routing (6 of 6) passed, and electrical stayed open on its row (verdict SIGNOFF PARTIAL, as `--only` gives). What is open:
+- `clocks`: 4 of 14,871 register clock pins are over the 60 ps clock slew limit at TT, worst 68.5 ps at `u_track_a.u_lane0.magnitude_high[37]/CLK`. All four are on one leaf net behind a clock gate of track A's lane 0, whose route to them detours about 75 um, mostly on M3. The driver's own slew is 17.8 ps, so the ECO's threshold swaps cannot repair it; the tree or the clock routing must change, and the tree and both routes run again. The row is in `signoff/pending`.
+- The project's clock skew check (`make clock-skew`) measures 84.9 ps at SS on the final layout, against 80 ps (72.4 ps at TT and 66.1 ps at FF pass); after the tree it was 40.4 ps. Several routed tree nets have 99 to 123 ps of slew at SS, which points to the same clock routing, though each net's route is not yet traced. The row is in `signoff/pending`. The other own checks (scan shift on the placed and final netlists, the four-state reset check, Vt share, utilization, routed path-group slack, outline and pins) pass.
 
-- `electrical`: one pin at SS, `hold4678/Y`, a hold buffer before an SRAM data input, at 0.336 ns against 0.32 ns (row in `signoff/pending`). The ECO stage now also repairs slew by threshold swaps (flow commit e6448c8); on R4's routed database it takes that pin to 0.272 ns with hold unchanged, which has not yet been through sign-off.
-- The full sign-off has not run on R4's layout, and no single `make signoff` from a clean checkout has yet run from synthesis to the verdict: R4 ran as one invocation through detailed route and a second, in a fresh clone of the later flow, from the ECO stage on (the whole chain takes about 5 hours on this machine, sign-off included).
+The ECO stage of R5 made two threshold swaps: one for hold (-3.3 to +4.1 ps) and one for slew, which took the hold buffer `hold4678` from 336 to 272 ps and cleared the last electrical miss of run R4. Runs R1 to R4 and their records in `runs/` show how the flow reached this point.
 
 | target | limit | measured | run, commit |
 |---|---|---|---|
 | window cycles (bench `workload`) | at most 14,100 | 13,709 | bench, a033aa2 |
 | window cycles at `LANES` = 2 (project simulation) | none (2 lanes miss the target) | 19,341 | `make sim-lanes2`, a033aa2 |
-| placed setup slack at SS, all groups | at least -50 ps | +40.7 ps, TNS 0 | R1 (floorplan with the decision-macro gap), e31ee45 |
-| clock skew over register and SRAM clock pins | at most 80 ps at SS, TT, FF | 39.5, 40.0, 42.9 ps after the tree; 55.6, 40.8, 33.3 ps on the final layout (`make clock-skew`, extracted) | R2, 08224f0 |
-| clock pin slew at TT | at most 60 ps | 35.3 ps after the tree | R2, 08224f0 |
-| setup slack at SS after global route | at least 0 | +20.2 ps (`enable` +55.6, `taps` +677.3) | R2, 08224f0 |
-| hold slack at FF after global route | at least 0 | -7.9 ps, one SRAM data input, shift paths included | R2, 08224f0 |
-| hold slack, sign-off, SS, TT and FF, both modes | at least 0 | +3.1 ps after 7 threshold swaps (R2: -17.9 ps at SS) | R3, 2287b41 |
-| setup slack, sign-off, SS, TT and FF, both modes | at least 0 | +17.0 ps | R3, 2287b41 |
-| global-route overflow | none | none, 20.3% of M2 to M7 used | R2, 08224f0 |
-| detailed-route markers | none | 0, 2 h 33 min on 14 threads, 37.4 GB peak | R2, 08224f0 |
-| routed setup slack of `enable` and `taps` at SS | positive | +78.2 ps and +683.6 ps (flow, extracted) | R2, 08224f0 |
-| scan shift through the final netlist | 16 chains | 16 chains of 929 to 930 flops, 14,871 flops (`make scan-shift-final`) | R2, 08224f0 |
-| four-state reset check | no unknown control output | pass (`make xcheck`) | R2, 08224f0 |
-| SLVT share | at most 28% | 10.55% of 105,676 cells (`make vt-share`) | R2, 08224f0 |
-| cells at synthesis | about 50,000 (requirements), 100,000 planned (locked limits) | 97,739 | P4, a033aa2 |
+| placed setup slack at SS, all groups | at least -50 ps | +55.7 ps, TNS 0 (`enable` +139.3, `taps` +681.0) | R5, 3df1fd5 |
+| clock skew over register and SRAM clock pins | at most 80 ps at SS, TT, FF | 40.4, 44.2, 47.6 ps after the tree; 84.9 (open), 72.4, 66.1 ps on the final layout (`make clock-skew`, extracted) | R5, 3df1fd5 |
+| clock pin slew at TT | at most 60 ps | 40.2 ps after the tree; 68.5 ps on 4 of 14,871 pins at sign-off (open, see above) | R5, 3df1fd5 |
+| setup and hold slack after global route | at least 0 | setup +20.3 ps at SS, hold +9.0 ps at FF, shift paths included | R5, 3df1fd5 |
+| setup slack, sign-off, SS, TT and FF, both modes | at least 0 | +10.4 ps | R5, 3df1fd5 |
+| hold slack, sign-off, SS, TT and FF, both modes | at least 0 | +4.1 ps after one threshold swap (-3.3 ps before the ECO) | R5, 3df1fd5 |
+| slew, capacitance, sign-off (`electrical`) | at most 0.32 ns | pass, 13 of 13, after one slew swap (`hold4678/Y` 336 to 272 ps) | R5, 3df1fd5 |
+| global-route overflow | none | none, 20.3% of M2 to M7 used | R5, 3df1fd5 |
+| detailed-route markers | none | 0, 2 h 31 min on 14 threads, 37.2 GB peak | R5, 3df1fd5 |
+| routed setup slack of `enable` and `taps` at SS | positive | +56.2 ps and +681.0 ps (`make group-slack`, extracted) | R5, 3df1fd5 |
+| scan shift through the final netlist | 16 chains | 16 chains of 929 to 930 flops, 14,871 flops (`make scan-shift-final`) | R5, 3df1fd5 |
+| four-state reset check | no unknown control output | pass (`make xcheck`) | R5, 3df1fd5 |
+| SLVT share | at most 28% | 10.45% of 106,320 cells (`make vt-share`) | R5, 3df1fd5 |
+| cells at synthesis | about 50,000 (requirements), 100,000 planned (locked limits) | 97,739 | P4, a033aa2; same in R5 |
 | starting utilization | 54% | 54.18% | P4, a033aa2 |
 | outline | 3:2, north edge long | core 250.560 x 166.320 um (41,673 um2), die 254.880 x 170.640 um (43,493 um2) | P4, a033aa2 |
-| full `signoff run` | SIGNOFF PASS | SIGNOFF FAIL: 25 checks pass; slack failed only on its stale hold row (removed since, then passed); electrical open on one tie-net pin; see above | R3, 2287b41 |
-| slew on the tie-low net | at most 0.32 ns | 0.347 ns at `u_seq.state[4]/D` (R3); no tie-net pin over the limit after a tie cell for each load (R4) | R3, 2287b41; R4, 17b8b21 |
-| slew, sign-off, all pins | at most 0.32 ns | one pin, `hold4678/Y`, 0.336 ns at SS (open); 0.272 ns after the ECO's slew swap, not yet through sign-off | R4, 3f4ca8a; swap e6448c8 |
-| lock, lvs, drc, slack, routing on R4's layout | pass | pass; setup +10.4 ps, hold +4.1 ps, 628,250 um of wire (`signoff run --only`) | R4, 17b8b21 and 3f4ca8a |
-| detailed-route markers, R4 | none | 0, 2 h 22 min on 14 threads, 37.4 GB peak | R4, 17b8b21 |
-| bench (9 runs), coverage, mutants | pass; 90% of lines and branches; 85% and 70% of mutants | pass; 99.8% of lines, 99.1% of branches; 28 of 30 and 18 of 20 caught, 4 survivors listed in the verification plan | full run R2, 08224f0; passed again in R3 |
+| full `signoff run` | SIGNOFF PASS | SIGNOFF FAIL: 27 checks pass, `clocks` fails on 4 clock pins (listed in `signoff/pending`) | R5, 3df1fd5 |
+| lvs, drc, routing, IR drop, power | pass | pass; 628,246 um of wire, 81.3 mW | R5, 3df1fd5 |
+| bench (9 runs), coverage, mutants | pass; 90% of lines and branches; 85% and 70% of mutants | pass; 99.8% of lines, 99.1% of branches; 28 of 30 and 18 of 20 mutants caught, 4 survivors listed in the verification plan | R5, 3df1fd5 |
 
 The block is one flat level, so its sign-off timing is already flat, and no hierarchical timing applies.
 
