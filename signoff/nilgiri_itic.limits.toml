@@ -61,3 +61,7 @@ fakeram7_256x34 = 1.5
 [[goal]]
 figure = "bench_window_cycles"
 max = 14100
+
+[[goal]]
+figure = "die_area_um2"
+max = 43493
