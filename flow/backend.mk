@@ -10,8 +10,8 @@ final: $(BUILD)/final/nilgiri_itic.odb
 views: $(BUILD)/views/nilgiri_itic_ss.lib $(BUILD)/views/nilgiri_itic_ff.lib
 
 # content stamps
-CTS_INPUTS = flow/cts.tcl flow/common.tcl $(FUNC_SDC) $(BUILD)/place/nilgiri_itic.odb
-GROUTE_INPUTS = flow/groute.tcl flow/common.tcl $(FUNC_SDC) $(BUILD)/cts/nilgiri_itic.odb
+CTS_INPUTS = flow/cts.tcl flow/common.tcl flow/clock.tcl flow/restitch.tcl $(FUNC_SDC) $(BUILD)/place/nilgiri_itic.odb
+GROUTE_INPUTS = flow/groute.tcl flow/common.tcl flow/clock.tcl $(FUNC_SDC) $(BUILD)/cts/nilgiri_itic.odb
 DROUTE_INPUTS = flow/droute.tcl flow/common.tcl $(FUNC_SDC) $(BUILD)/groute/nilgiri_itic.odb
 ECO_INPUTS = flow/eco.tcl flow/common.tcl $(FUNC_SDC) $(BUILD)/route/nilgiri_itic.odb
 FINAL_INPUTS = flow/finish.tcl flow/common.tcl $(BUILD)/eco/nilgiri_itic.odb

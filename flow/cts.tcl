@@ -1,4 +1,5 @@
 source [file join [file dirname [info script]] common.tcl]
+source [file join [file dirname [info script]] clock.tcl]
 
 suppress_message STA 1111
 suppress_message STA 1140
@@ -78,8 +79,12 @@ if {[llength $sram_clocks] != 9} {
 }
 
 # tree
+# Leaf clusters are bounded to 12 registers within 30 um, and clock gates to 4 within 40 um. Clustered by the
+# buffers' load limit alone, run R5 had leaf nets of 17 pins over 70 um and clock gates clustered over up to 172 um,
+# which routed at up to 123 ps of slew at SS.
 clock_tree_synthesis -buf_list BUFx12_ASAP7_75t_L -root_buf BUFx12_ASAP7_75t_L -sink_clustering_enable \
-  -dont_use_dummy_load -repair_clock_nets
+  -sink_clustering_size 12 -sink_clustering_max_diameter 30 -macro_clustering_size 4 \
+  -macro_clustering_max_diameter 40 -dont_use_dummy_load -repair_clock_nets
 
 # Each SRAM gets its own copy of the nearest leaf buffer, fed from that buffer's input net and placed at the macro's
 # clock pin, so that the macro is clocked like the registers next to it. Only leaves on the free-running part of the
@@ -197,122 +202,14 @@ estimate_parasitics -placement
 
 # skew balancing
 # The tree builder balances the gated branches against the free ones only coarsely (108 ps at SS on this block).
-# Every subtree whose clock pins all arrive early is delayed at its input by a chain of small buffers, until every
-# register and SRAM clock pin lies within the window below the latest one at SS.
-proc clock_arrivals {pin} {
-  set vertex [lindex [$pin vertices] 0]
-  set times {}
-  foreach side {min max} {
-    set paths [$vertex path_iterator rise $side]
-    while {[$paths has_next]} {
-      set path [$paths next]
-      if {[regexp {^\S+ (\S+) \S+ \S+ \^ \(clock prop} [$path tag] -> corner]} {
-        dict lappend times $corner [$path arrival]
-      }
-    }
-    $paths finish
-  }
-  set arrivals {}
-  dict for {corner values} $times {
-    set middle [expr {([tcl::mathfunc::min {*}$values] + [tcl::mathfunc::max {*}$values]) / 2}]
-    dict set arrivals $corner [sta::time_sta_ui $middle]
-  }
-  return $arrivals
-}
-
-proc sink_arrivals {} {
-  sta::worst_slack_cmd max
-  set arrivals {}
-  foreach pin [all_registers -clock_pins] {
-    dict set arrivals $pin [clock_arrivals $pin]
-  }
-  return $arrivals
-}
-
-# A subtree is {input_pin earliest latest children}, and a clock pin is a subtree without children.
-proc subtree {pin arrivals} {
-  if {[dict exists $arrivals $pin]} {
-    set time [dict get $arrivals $pin ss]
-    return [list $pin $time $time {}]
-  }
-  set cell [[$pin instance] liberty_cell]
-  if {![$cell is_buffer] && ![$cell is_inverter] && ![string match ICG* [get_name $cell]]} {
-    return [list $pin "" "" {}]
-  }
-  set children {}
-  foreach output [get_pins -of_objects [$pin instance] -filter "direction==output"] {
-    set net [$output net]
-    if {$net ne "NULL"} {
-      foreach load [get_pins -of_objects $net -filter "direction==input"] {
-        lappend children [subtree $load $arrivals]
-      }
-    }
-  }
-  set earliest ""
-  set latest ""
-  foreach child $children {
-    lassign $child - child_earliest child_latest
-    if {$child_earliest eq ""} continue
-    if {$earliest eq "" || $child_earliest < $earliest} {
-      set earliest $child_earliest
-    }
-    if {$latest eq "" || $child_latest > $latest} {
-      set latest $child_latest
-    }
-  }
-  return [list $pin $earliest $latest $children]
-}
-
-proc plan_delays {tree floor top step} {
-  lassign $tree pin earliest latest children
-  if {$earliest eq "" || $earliest >= $floor} {
-    return {}
-  }
-  set count [expr {min(int(($top - $latest) / $step), int(ceil(($floor - $earliest) / $step)))}]
-  if {$count >= 1} {
-    return [list $pin $count]
-  }
-  set plan {}
-  foreach child $children {
-    lappend plan {*}[plan_delays $child $floor $top $step]
-  }
-  return $plan
-}
-
-set window 40
-set step 18
-set roots [get_pins -of_objects [get_nets [[[$block findBTerm clk] getNet] getName]] -filter "direction==input"]
-set inserted 0
-set balance_report [open $out_dir/reports/balance.txt w]
-puts $balance_report [format "%-4s %8s %8s %8s %8s" pass min_ps max_ps skew_ps buffers]
-for {set pass 1} {$pass <= 8} {incr pass} {
-  set arrivals [sink_arrivals]
-  set times [lmap {pin corners} $arrivals {dict get $corners ss}]
-  set top [tcl::mathfunc::max {*}$times]
-  set bottom [tcl::mathfunc::min {*}$times]
-  set plan {}
-  foreach root $roots {
-    lappend plan {*}[plan_delays [subtree $root $arrivals] [expr {$top - $window}] $top $step]
-  }
-  set buffers [tcl::mathop::+ 0 {*}[lmap {pin count} $plan {set count}]]
-  puts $balance_report [format "%-4d %8.1f %8.1f %8.1f %8d" $pass $bottom $top [expr {$top - $bottom}] $buffers]
-  if {!$buffers} break
-  foreach {pin count} $plan {
-    set box [[[sta::sta_to_db_pin $pin] getInst] getBBox]
-    set location [list [ord::dbu_to_microns [$box xMin]] [ord::dbu_to_microns [$box yMin]]]
-    for {set i 0} {$i < $count} {incr i} {
-      incr inserted
-      insert_buffer -buffer_cell BUFx2_ASAP7_75t_L -load_pins [list $pin] -location $location \
-        -buffer_name clkdelay_$inserted -net_name clknet_delay_$inserted
-    }
-  }
+set inserted [balance_clock_tree clkdelay $out_dir/reports/balance.txt {
   detailed_placement
   estimate_parasitics -placement
-}
-close $balance_report
-if {$pass > 8} {
-  fail "the clock tree did not settle within the window in eight passes"
-}
+}]
+
+# scan chains
+source [file join [file dirname [info script]] restitch.tcl]
+restitch_scan_chains $out_dir
 
 # port budgets
 # The SDC counts the port delays from the registers' mean clock arrival once the tree is built.
@@ -344,52 +241,10 @@ estimate_parasitics -placement
 write_db $out_dir/nilgiri_itic.odb
 
 # tree report
-set skew_report [open $out_dir/reports/skew.txt w]
-puts $skew_report [format "%-6s %-10s %6s %10s %10s %10s %10s" corner pins count min_ps mean_ps max_ps skew_ps]
-set arrivals [sink_arrivals]
-foreach corner {ss tt ff} {
-  foreach {label filter} {registers 0 all 1} {
-    set times {}
-    dict for {pin corners} $arrivals {
-      if {$filter || ![[[[sta::sta_to_db_pin $pin] getInst] getMaster] isBlock]} {
-        lappend times [dict get $corners $corner]
-      }
-    }
-    set earliest [tcl::mathfunc::min {*}$times]
-    set latest [tcl::mathfunc::max {*}$times]
-    set mean [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]
-    puts $skew_report [format "%-6s %-10s %6d %10.1f %10.1f %10.1f %10.1f" $corner $label [llength $times] \
-      $earliest $mean $latest [expr {$latest - $earliest}]]
-  }
-}
-puts $skew_report ""
-puts $skew_report [format "%-24s %8s %8s %8s" sram ss_ps tt_ps ff_ps]
-dict for {pin corners} $arrivals {
-  if {[[[[sta::sta_to_db_pin $pin] getInst] getMaster] isBlock]} {
-    set times [lmap corner {ss tt ff} {dict get $corners $corner}]
-    puts $skew_report [format "%-24s %8.1f %8.1f %8.1f" [get_full_name [$pin instance]] {*}$times]
-  }
-}
-close $skew_report
-puts [exec cat $out_dir/reports/skew.txt]
+write_clock_reports $out_dir {ss tt ff} tt
 foreach corner {ss tt ff} {
   report_clock_latency -scenes $corner > $out_dir/reports/latency.$corner.rpt
 }
-
-# clock pin slew
-set typical [list [sta::find_scene tt]]
-set slews {}
-foreach pin [all_registers -clock_pins] {
-  if {![[[[sta::sta_to_db_pin $pin] getInst] getMaster] isBlock]} {
-    set vertex [lindex [$pin vertices] 0]
-    foreach edge {rise fall} {
-      lappend slews [list [$vertex slew_scenes_string $edge $typical max 0 3] [get_full_name $pin]]
-    }
-  }
-}
-set slew_report [open $out_dir/reports/clock_slew.txt w]
-puts $slew_report [format "clock_pin_slew_tt_max_ps %.1f %s" {*}[lindex [lsort -real -decreasing -index 0 $slews] 0]]
-close $slew_report
 
 # timing report
 # The shift paths are timed only while the scan enable is free, and the groups are then reported in the functional
