@@ -276,6 +276,184 @@ Sizes and margins
    * - outline
      - 97,739 cells at synthesis of the frozen RTL (13,905 um2) and the nine macros (8,674 um2) at 54% give a core of 250.560 x 166.320 um (41,673 um2, 1.507:1), 54.18% utilized. The core is 80 um taller than the 86.16 um decision-macro stack, which leaves about 40 um above and below it. With the 2.16 um margin to the die on each side, the die is 254.880 x 170.640 um, 43,493 um2.
 
+Planned size
+------------
+
+The requirements estimate about 50,000 placed cells, and the plan assumed about 6,200 cells a lane. ``LANES`` = 3 is fixed by the throughput target, so the planned size is that of the netlist: 97,739 cells at synthesis of the frozen RTL, and 106,320 placed cells on the final layout of run R5, taps, fill and macros aside. The locked limits plan 100,000 cells, and sign-off counts 89,616 on run R5 with buffers and ties left out.
+
+.. list-table:: Cells by unit, run R5
+   :header-rows: 1
+   :widths: 40 12 16 16 16
+
+   * - unit
+     - instances
+     - flops
+     - cells at synthesis
+     - cells, final layout
+   * - lanes (``itic_lane``)
+     - 6
+     - 6,972
+     - 58,246
+     - 54,220
+   * - LMS units (``itic_lms``)
+     - 2
+     - 916
+     - 9,050
+     - 8,914
+   * - track port logic (``itic_track`` without its lanes and LMS unit)
+     - 2
+     - 2,826
+     - 6,459
+     - 6,248
+   * - packer (``u_pack``)
+     - 1
+     - 3,597
+     - 11,823
+     - 10,592
+   * - sequencer (``u_seq``)
+     - 1
+     - 453
+     - 1,693
+     - 1,578
+   * - registers named after top-level nets (the packer's 99 port registers, the tracks' 8 sample-memory enables) and their logic
+     -
+     - 107
+     - 1,825
+     - 1,665
+   * - logic feeding only SRAM inputs
+     -
+     -
+     - 2,733
+     - 2,393
+   * - logic feeding only output ports
+     -
+     -
+     - 113
+     - 97
+   * - logic shared between units
+     -
+     -
+     - 5,796
+     - 3,909
+   * - tie cells
+     -
+     -
+     - 1
+     - 13
+   * - clock-tree buffers (``clkbuf*``, ``delaybuf*``, ``clkdelay*``)
+     -
+     -
+     -
+     - 2,049
+   * - hold buffers (``hold*``)
+     -
+     -
+     -
+     - 11,004
+   * - port buffers (``input*``, ``output*``)
+     -
+     -
+     -
+     - 231
+   * - other repair buffers (``place*``, ``wire*``, ``load_slew*``, ``rebuffer*``)
+     -
+     -
+     -
+     - 3,407
+   * - total
+     -
+     - 14,871
+     - 97,739
+     - 106,320
+
+The flat netlist keeps the unit names of its flops, clock gates and macros only, and numbers every other cell. The flops and gates are therefore counted by instance name, and every other cell is counted with the unit whose registers, clock gates or SRAM inputs it feeds, found by tracing back from those inputs. A cell that feeds more than one unit is counted as shared. The same attribution is applied to the final database by instance name, and the cells that the flow adds (source type TIMING) are counted by name and master. The tie cells are counted by master, because each is named after the SRAM input that it drives.
+
+None of the 8,122 synthesis buffers remains in the final layout, because timing-driven global placement removes and rebuffers them, and the one tie cell of synthesis is replaced by one for each constant load. The hold buffers are the largest addition. The tree stage inserts 9,956 of them and global route 1,048, and 6,033 lead to a scan input, since the tree stage repairs the shift paths together with the functional ones.
+
+A lane is about 9,700 cells at synthesis (9,603 to 9,777 over the six lanes), against the 6,200 of the estimate. The branch metrics, the add-compare-select and the gradient sums make up more than half of it.
+
+.. list-table:: Cells of lane 0 of track A at synthesis, run R5
+   :header-rows: 1
+   :widths: 30 38 10 11 11
+
+   * - stage
+     - registers
+     - flops
+     - logic
+     - cells
+   * - sample word buffer
+     - ``current``, ``next_word``, ``position``, word requests
+     - 259
+     - 576
+     - 835
+   * - decision window and tap register
+     - ``window``, ``taps_q``
+     - 166
+     - 35
+     - 201
+   * - crosstalk filter
+     - ``partial_low``, ``partial_high``, ``ones``, ``correction``
+     - 35
+     - 859
+     - 894
+   * - subtractor and z history
+     - ``z_q``, ``z_history``
+     - 126
+     - 43
+     - 169
+   * - branch metrics, first stage
+     - ``magnitude_high``, ``negative``, ``clipped``
+     - 96
+     - 912
+     - 1,008
+   * - branch metrics, second stage
+     - ``branch``
+     - 112
+     - 2,239
+     - 2,351
+   * - add-compare-select
+     - ``metric``, ``survivor``
+     - 187
+     - 1,479
+     - 1,666
+   * - best state and decision
+     - ``decision``, ``past``
+     - 4
+     - 397
+     - 401
+   * - error
+     - ``error``
+     - 11
+     - 305
+     - 316
+   * - gradient block sums
+     - ``gradient_sum``
+     - 140
+     - 1,445
+     - 1,585
+   * - control and enable copy
+     - ``cycle``, phase flags, ``en_q``, ``rst_q``
+     - 27
+     - 100
+     - 127
+   * - clock gates
+     -
+     -
+     -
+     - 13
+   * - logic shared between stages
+     -
+     -
+     - 211
+     - 211
+   * - total
+     -
+     - 1,163
+     - 8,601
+     - 9,777
+
+The second branch-metric stage holds the 16 squarers of 7-bit magnitudes, one for each state and decision, and is the largest part of a lane. XOR, XNOR and majority cells of the adders and squarers are 2,093 of the lane's 8,601 logic cells. The netlist has no multiplexer cell, so every select is mapped to AND-OR and OR-AND gates. The word buffer, whose 126 bits each select between a new word, the next word and a shift by one sample, takes about four gates a bit.
+
 RTL freeze
 ----------
 
