@@ -3,7 +3,7 @@ Nilgiri-ITIC block specification
 
 Nilgiri-ITIC is the inter-track interference canceller and retry detector of the drive controller. When a sector fails, the drive re-reads two adjacent tracks, and the retry buffer streams this block a window of 8,448 equalized 6-bit samples of each track. The block detects each track alone, then three times more after subtracting the crosstalk estimated from the other track's previous decisions, adapts the crosstalk taps on the way, and returns the cancelled samples to the soft detector and LDPC decoder.
 
-The block is one flat level, ``nilgiri_itic``, hardened on ASAP7 at 1.0 GHz at the SS corner (0.63 V, 100 C), with hold met at the FF corner. What is seen at the ports, including the detection function bit for bit, is specified in the interface document. This document covers the implementation: units, memories, schedule, enable, clocking, floorplan and the sizes and margins behind them.
+The block is one flat level, ``nilgiri_itic``, hardened on ASAP7 at 1.0 GHz at the SS corner (0.63 V, 100 C), with hold met at the FF corner. What is seen at the ports, including the detection function bit for bit, is specified in the interface document. This document covers the implementation: units, memories, schedule, enable, clocking, floorplan and the sizes and margins behind them. The pins, supply, clock figures and hand-off views that the chip needs are given in the integration notes.
 
 Units
 -----
