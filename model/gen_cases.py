@@ -218,6 +218,7 @@ def stalls(rng):
                tap_write(rng, second, NARROW.entry(0.4)),
                tap_read(rng, first),
                window(rng, first, 1, SOFT.window(rng)),
+               window(rng, first, 0, SOFT.window(rng)),
                tap_read(rng, first)]
     packets += bad_beats(rng)[:3]
     packets += [config(rng, 5, 1, 0),

@@ -15,11 +15,14 @@ sdc = ["constraints/nilgiri_itic.func.sdc"]
 name = "shift"
 sdc = ["constraints/nilgiri_itic.shift.sdc"]
 
+# The sample and decision macros use the project's models, which count accesses for the bench's idle check.
 [[macro]]
 name = "fakeram_256x128"
+model = ["tb/models/itic_access_pkg.sv", "tb/models/fakeram_256x128.v"]
 
 [[macro]]
 name = "fakeram7_256x34"
+model = ["tb/models/fakeram7_256x34.v"]
 
 [[macro]]
 name = "fakeram7_64x256"

@@ -103,6 +103,37 @@
   int lost_count;
   int landed_count;
 
+  // sustained-load figures, counted at the ports
+  longint valid_cycles;
+  longint gap_cycles;
+  int gap_run;
+  int gaps;
+  int single_gaps;
+  longint held_cycles;
+  longint transfer_cycles;
+  int held_run;
+  int held_beats;
+  int single_holds;
+  bit window_frame;
+  int frame_samples;
+  int windows_done;
+  int back_to_back;
+  int sample_beats_in;
+  int sample_beats_out;
+  int samples_lost;
+  int samples_repeated;
+
+  // idle memory check
+  bit settled;
+  int windows_in_flight;
+  bit idle_open;
+  longint idle_start;
+  longint sample_base;
+  longint decision_base;
+  int idle_stretches;
+  longint idle_longest;
+  longint idle_accesses;
+
   function automatic int header_opcode(input logic [95:0] beat);
     logic [15:0] folded;
     folded = beat[15:0] ^ beat[31:16] ^ beat[47:32] ^ beat[63:48] ^ beat[79:64];
@@ -244,22 +275,48 @@
   // receiver
   task automatic receive(input logic [95:0] beat);
     int opcode;
+    bit sample_beat;
     if (frame_left == 0) begin
       opcode = header_opcode(beat);
       if (opcode != 1 && opcode != 4)
         fail($sformatf("output beat %0d is not a window or tap-read header: %h", out_ptr, beat));
       frame_left = opcode == 1 ? 1058 : 4;
+      window_frame = opcode == 1;
+      frame_samples = 0;
       if (opcode == 1)
         window_frames++;
     end
     frame_left--;
     frame_open = frame_left != 0;
+    sample_beat = window_frame && frame_left != 0 && frame_left != 1057;
     if (out_ptr >= phase_out_end) begin
       fail($sformatf("unexpected output beat %h", beat));
     end else if (choice_open && out_ptr >= choice_start) begin
       check_choice(beat);
     end else if (beat !== out_beats[out_ptr]) begin
-      fail($sformatf("output beat %0d is %h, expected %h", out_ptr, beat, out_beats[out_ptr]));
+      if (sample_beat && beat === out_beats[out_ptr + 1]) begin
+        samples_lost++;
+        fail($sformatf("output beat %0d, sample beat %0d of window %0d, is lost: the next beat came in its place",
+                       out_ptr, 1057 - frame_left, windows_done + 1));
+      end else if (sample_beat && beat === out_beats[out_ptr - 1]) begin
+        samples_repeated++;
+        fail($sformatf("output beat %0d, sample beat %0d of window %0d, repeats the beat before it", out_ptr,
+                       1057 - frame_left, windows_done + 1));
+      end else begin
+        fail($sformatf("output beat %0d is %h, expected %h", out_ptr, beat, out_beats[out_ptr]));
+      end
+    end else if (sample_beat) begin
+      frame_samples++;
+      sample_beats_out++;
+    end
+
+    // status beat
+    if (window_frame && frame_left == 0) begin
+      windows_done++;
+      if (frame_samples != 1056)
+        fail($sformatf("window %0d: %0d of 1,056 sample beats received in order", windows_done, frame_samples));
+      if (windows_in_flight > 0)
+        windows_in_flight--;
     end
     out_ptr++;
   endtask
@@ -272,15 +329,20 @@
     if (in_packet_left == 0) begin
       opcode = header_opcode(beat);
       in_packet_left = data_beats(opcode);
+      if (opcode == 1 && packet_opcode == 1)
+        back_to_back++;
       packet_opcode = opcode;
       if (opcode == 1) begin
         header_cycles.push_back(cycle);
         header_beats.push_back(in_ptr);
         window_header = 1'b1;
+        windows_in_flight++;
       end
     end else begin
       if (packet_opcode == 3)
         write_beats[3 - in_packet_left] = beat;
+      if (packet_opcode == 1)
+        sample_beats_in++;
       in_packet_left--;
     end
     if (in_ptr == repeat_index && repeat_left > 0)
@@ -317,6 +379,7 @@
     out_ptr = phase_out_end;
     in_ptr = phase_in_end;
     in_packet_left = 0;
+    packet_opcode = 0;
     offering = 1'b0;
     gap_left = 0;
     phase++;
@@ -353,6 +416,7 @@
         frame_left = 0;
         frame_open = 1'b0;
       end
+      count_traffic();
       if (sd_valid && sd_ready) begin
         receive(sd_data);
         last_progress = cycle;
@@ -371,7 +435,74 @@
     end else if (low_now && triggered) begin
       next_phase();
     end
+
+    // a reset loses every window in the block, which is idle again from edge Z+4
+    if (low_now) begin
+      settled = 1'b0;
+      windows_in_flight = 0;
+    end else if (low_history == 4'b1000) begin
+      settled = 1'b1;
+    end
     low_history = {low_history[2:0], low_now};
+  endtask
+
+  // gaps are counted between input beats, holds while an output beat waits on sd_ready
+  task automatic count_traffic();
+    if (in_ptr < in_total) begin
+      if (rb_valid) begin
+        valid_cycles++;
+        if (gap_run == 1)
+          single_gaps++;
+        if (gap_run > 0)
+          gaps++;
+        gap_run = 0;
+      end else if (valid_cycles > 0) begin
+        gap_cycles++;
+        gap_run++;
+      end
+    end
+    if (sd_valid && !sd_ready) begin
+      held_cycles++;
+      held_run++;
+    end else if (sd_valid) begin
+      transfer_cycles++;
+      if (held_run == 1)
+        single_holds++;
+      if (held_run > 0)
+        held_beats++;
+      held_run = 0;
+    end
+  endtask
+
+  // Sample and decision macros must see no access while no window is in flight, from the status beat of the
+  // last window (or edge Z+4 of a reset) to the next window header. The counts come from the macro models.
+  task automatic watch_idle();
+    bit quiet;
+    longint samples;
+    longint decisions;
+    quiet = settled && windows_in_flight == 0;
+    if (quiet && !idle_open) begin
+      idle_open = 1'b1;
+      idle_start = cycle;
+      sample_base = itic_access_pkg::sample_accesses;
+      decision_base = itic_access_pkg::decision_accesses;
+    end else if (idle_open) begin
+      samples = itic_access_pkg::sample_accesses - sample_base;
+      decisions = itic_access_pkg::decision_accesses - decision_base;
+      if (samples + decisions != 0) begin
+        idle_accesses += samples + decisions;
+        fail($sformatf("%0d sample-macro and %0d decision-macro accesses with no window in flight, idle since cycle %0d",
+                       samples, decisions, idle_start));
+        sample_base = itic_access_pkg::sample_accesses;
+        decision_base = itic_access_pkg::decision_accesses;
+      end
+      if (!quiet) begin
+        idle_open = 1'b0;
+        idle_stretches++;
+        if (cycle - idle_start > idle_longest)
+          idle_longest = cycle - idle_start;
+      end
+    end
   endtask
 
   // inputs change on the falling edge
@@ -430,11 +561,48 @@
       fail($sformatf("%0d of %0d output beats received", out_ptr, out_total));
     if (in_ptr != in_total)
       fail($sformatf("%0d of %0d input beats sent", in_ptr, in_total));
+    if (window_frames != 0 && (itic_access_pkg::sample_accesses == 0 || itic_access_pkg::decision_accesses == 0))
+      fail("the macro models counted no sample or decision access, so the idle check has nothing to go on");
+    if (idle_open) begin
+      idle_stretches++;
+      if (cycle - idle_start > idle_longest)
+        idle_longest = cycle - idle_start;
+    end
+    $display("idle memory check: %0d idle stretches, longest %0d cycles, %0d macro accesses in them",
+             idle_stretches, idle_longest, idle_accesses);
     if (lost_count + landed_count != 0 && (lost_count == 0 || landed_count == 0))
       fail($sformatf("the %0d cut tap writes were all %s", lost_count + landed_count,
                      landed_count == 0 ? "lost" : "written"));
     $display("run %s: %0d input beats, %0d output beats, %0d window frames, %0d cycles", test_name,
              in_ptr, out_ptr, window_frames, cycle);
+    if (test_name == "stalls") begin
+      $display("FIGURE windows %0d", windows_done);
+      $display("FIGURE back_to_back_windows %0d", back_to_back);
+      $display("FIGURE input_beats %0d", in_ptr);
+      $display("FIGURE output_beats %0d", out_ptr);
+      $display("FIGURE sample_beats_in %0d", sample_beats_in);
+      $display("FIGURE sample_beats_out %0d", sample_beats_out);
+      $display("FIGURE input_gap_percent %0.1f", 100.0 * gap_cycles / (gap_cycles + valid_cycles));
+      $display("FIGURE input_gaps %0d", gaps);
+      $display("FIGURE single_cycle_gaps %0d", single_gaps);
+      $display("FIGURE output_hold_percent %0.1f", 100.0 * held_cycles / (held_cycles + transfer_cycles));
+      $display("FIGURE held_beats %0d", held_beats);
+      $display("FIGURE single_cycle_holds %0d", single_holds);
+      $display("FIGURE samples_lost %0d", samples_lost);
+      $display("FIGURE samples_repeated %0d", samples_repeated);
+      if (back_to_back == 0 || single_gaps == 0 || single_holds == 0)
+        fail("the run needs back-to-back windows, single-cycle input gaps and single-cycle output holds");
+      if (sample_beats_in != 1056 * windows_done || sample_beats_out != 1056 * windows_done)
+        fail($sformatf("%0d sample beats in and %0d out for %0d windows", sample_beats_in, sample_beats_out,
+                       windows_done));
+    end
+    if (test_name == "idle") begin
+      $display("FIGURE idle_stretches %0d", idle_stretches);
+      $display("FIGURE idle_longest_cycles %0d", idle_longest);
+      $display("FIGURE idle_accesses %0d", idle_accesses);
+      if (idle_longest <= 8192)
+        fail($sformatf("longest idle stretch %0d cycles, the run needs one beyond 8,192", idle_longest));
+    end
     if (test_name == "workload") begin
       for (int i = 1; i < header_cycles.size(); i++)
         $display("window header %0d after %0d cycles", i + 1, header_cycles[i] - header_cycles[i - 1]);
@@ -486,6 +654,12 @@
     {window_frames, packet_opcode, choice_open, choice_start, choice_delay, choice_landed} = '0;
     {lost_count, landed_count} = '0;
     {idle_pending, idle_waited, idle_sent} = '0;
+    {valid_cycles, gap_cycles, gap_run, gaps, single_gaps} = '0;
+    {held_cycles, transfer_cycles, held_run, held_beats, single_holds} = '0;
+    {window_frame, frame_samples, windows_done, back_to_back} = '0;
+    {sample_beats_in, sample_beats_out, samples_lost, samples_repeated} = '0;
+    {settled, windows_in_flight, idle_open, idle_start, sample_base, decision_base} = '0;
+    {idle_stretches, idle_longest, idle_accesses} = '0;
     tail = 0;
 
     if (!$value$plusargs("test=%s", test_name))
@@ -557,6 +731,7 @@
 
       // outputs must not follow the inputs that change on this edge
       @(negedge clk);
+      watch_idle();
       outputs_before = {rb_ready, sd_valid, sd_abort, sd_data};
       drive();
       #(period_ns / 4.0);

@@ -1,7 +1,7 @@
 SIM_DIR := build/sim
 SIM_RTL := $(wildcard rtl/*.v)
-SIM_MODELS := tb/models/fakeram_256x128.v tb/models/fakeram7_256x34.v tb/models/fakeram7_64x256.v \
-              tb/models/ICGx1_ASAP7_75t_R.v
+SIM_MODELS := tb/models/itic_access_pkg.sv tb/models/fakeram_256x128.v tb/models/fakeram7_256x34.v \
+              tb/models/fakeram7_64x256.v tb/models/ICGx1_ASAP7_75t_R.v
 SIM_BENCH := tb/itic_bench.svh
 SIM_RUNS := +test=workload +test=stalls,+seed=1 +test=stalls,+seed=2 +test=stalls,+seed=3 +test=reset +test=config \
             +test=edges +test=cuts +test=idle
@@ -41,7 +41,7 @@ define sim_runs
 	  else \
 	    verdict=FAIL; failed=1; \
 	  fi; \
-	  printf '%-24s %s %6.2f s  %s\n' "$$args" $$verdict $$seconds "$$(grep FIGURE $$log)"; \
+	  printf '%-24s %s %6.2f s  %s\n' "$$args" $$verdict $$seconds "$$(grep FIGURE $$log | cut -d" " -f2- | paste -sd" ")"; \
 	done; \
 	exit $$failed
 endef

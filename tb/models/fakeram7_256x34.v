@@ -12,6 +12,8 @@ module fakeram7_256x34 (
   // read data is only defined in the cycle after an access
   always @(posedge clk) begin
     if (ce_in) begin
+      // counted for the bench's idle check
+      itic_access_pkg::decision_accesses++;
       if (we_in)
         mem[addr_in] <= wd_in;
       rd_out <= mem[addr_in];
