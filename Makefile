@@ -114,6 +114,32 @@ check-constraints-bad: $(BUILD)/synth/nilgiri_itic.v
 
 FORCE:
 
+# lane_select proof
+# k-induction on itic_track at both lane counts, a few seconds each. The bad case is a copy of the track whose preamble runs on to cycle 69,
+# past lane 0's first word request in cycle 63, and the proof must fail on its lane_select property.
+FORMAL := $(BUILD)/formal
+FORMAL_BAD := $(FORMAL)/bad
+
+.PHONY: formal formal-bad
+
+formal:
+	mkdir -p $(FORMAL)
+	cd formal && timeout 600 sby -f lane_select.sby -d $(abspath $(FORMAL))/lane_select lanes3
+	cd formal && timeout 600 sby -f lane_select.sby -d $(abspath $(FORMAL))/lane_select_lanes2 lanes2
+
+formal-bad:
+	rm -rf $(FORMAL_BAD)
+	mkdir -p $(FORMAL_BAD)/rtl $(FORMAL_BAD)/tb/models $(FORMAL_BAD)/formal
+	cp rtl/itic_clock_gate.v rtl/itic_lane.v rtl/itic_lms.v $(FORMAL_BAD)/rtl/
+	sed 's/active & (cycle < LANES - 1)/active \& (cycle < LANES + 67)/' rtl/itic_track.v > $(FORMAL_BAD)/rtl/itic_track.v
+	! cmp -s rtl/itic_track.v $(FORMAL_BAD)/rtl/itic_track.v
+	cp tb/models/ICGx1_ASAP7_75t_R.v $(FORMAL_BAD)/tb/models/
+	cp formal/lane_select.sby formal/lane_select_check.sv $(FORMAL_BAD)/formal/
+	! (cd $(FORMAL_BAD)/formal && timeout 600 sby -f lane_select.sby -d ../run lanes3) > $(FORMAL_BAD)/run.log 2>&1
+	line=$$(grep -n 'assert (mutant_select == lane_select)' formal/lane_select_check.sv | cut -d: -f1); \
+	grep "failed assertion .*lane_select_check.sv:$$line\." $(FORMAL_BAD)/run.log
+	@echo "formal-bad: the proof failed as expected"
+
 # simulation, the project's own checks and the stages after placement
 include tb/sim.mk
 include scripts/checks.mk
@@ -145,6 +171,7 @@ signoff:
 # the test command of the README, run by CI
 ci:
 	$(MAKE) signoff-function
+	$(MAKE) formal formal-bad
 	$(MAKE) place
 	$(MAKE) signoff-early
 	$(MAKE) check-floorplan check-floorplan-bad check-constraints-bad
