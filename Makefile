@@ -115,8 +115,9 @@ check-constraints-bad: $(BUILD)/synth/nilgiri_itic.v
 FORCE:
 
 # lane_select proof
-# k-induction on itic_track at both lane counts, a few seconds each. The bad case is a copy of the track whose preamble runs on to cycle 69,
-# past lane 0's first word request in cycle 63, and the proof must fail on its lane_select property.
+# k-induction on itic_track at both lane counts, a few seconds each. The bad case is a copy of the track that also
+# issues a preamble read in cycle 84, where lane 0 requests its second word, and the proof must fail on its
+# lane_select property.
 FORMAL := $(BUILD)/formal
 FORMAL_BAD := $(FORMAL)/bad
 
@@ -131,7 +132,8 @@ formal-bad:
 	rm -rf $(FORMAL_BAD)
 	mkdir -p $(FORMAL_BAD)/rtl $(FORMAL_BAD)/tb/models $(FORMAL_BAD)/formal
 	cp rtl/itic_clock_gate.v rtl/itic_lane.v rtl/itic_lms.v $(FORMAL_BAD)/rtl/
-	sed 's/active & (cycle < LANES - 1)/active \& (cycle < LANES + 67)/' rtl/itic_track.v > $(FORMAL_BAD)/rtl/itic_track.v
+	sed 's/active & (cycle < LANES - 1)/active \& ((cycle < LANES - 1) | (cycle == 84))/' rtl/itic_track.v \
+	  > $(FORMAL_BAD)/rtl/itic_track.v
 	! cmp -s rtl/itic_track.v $(FORMAL_BAD)/rtl/itic_track.v
 	cp tb/models/ICGx1_ASAP7_75t_R.v $(FORMAL_BAD)/tb/models/
 	cp formal/lane_select.sby formal/lane_select_check.sv $(FORMAL_BAD)/formal/
