@@ -80,6 +80,13 @@ Pass p writes decision macro (p-1) mod 2 of its own track and, from pass 2 on, r
 
 The fakeram views are typical-only and have no Verilog model for ``fakeram7_64x256``, so the project has its own behavioural models of all three. Their read data is defined only in the cycle after an access. Every figure that rests on the fakeram views is an estimate.
 
+Memories while idle
+~~~~~~~~~~~~~~~~~~~
+
+The sample and decision macros are accessed only while a window is in flight. A window is in flight from the transfer of its header on ``rb_data`` to the transfer of its status beat on ``sd_data``, or until a reset cuts it. In every other cycle, from a status beat, or from edge Z+4 of a reset (interface document, section Reset), to the next window header, none of the eight macros has its chip enable asserted, so none is read or written. Configuration, tap-write and tap-read packets and dropped beats reach only the tap memory, which a window also reads at its start and writes at its save.
+
+The rule follows from the port logic. A sample macro is enabled only for a load write, for a read of a lane in a pass, for a write-back or merge word of pass 4 or for an unload read. A decision macro is enabled only for the row writes and the row reads of a pass. Each of these is issued only while the load, a pass or the unload is under way, and a reset clears the registered chip enables through the units' own reset copies. The global enable stays high while the block is idle and the SRAM clocks run, so the rule rests on the chip enables alone.
+
 Window phases
 -------------
 

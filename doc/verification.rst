@@ -1,7 +1,7 @@
 Verification
 ============
 
-Nilgiri-ITIC is verified at its ports. A reference model computes, from a stream of input beats, the exact stream of output beats that the interface specification requires, and the self-checking testbench ``itic_tb`` drives the same input beats into ``nilgiri_itic`` and compares every output beat with the model's stream, once and in order. The testbench sees only the ports, so it is independent of the implementation, and it is written from the interface specification alone.
+Nilgiri-ITIC is verified at its ports. A reference model computes, from a stream of input beats, the exact stream of output beats that the interface specification requires, and the self-checking testbench ``itic_tb`` drives the same input beats into ``nilgiri_itic`` and compares every output beat with the model's stream, once and in order. Apart from the idle memory check, the testbench sees only the ports, so it is independent of the implementation, and it is written from the interface specification alone.
 
 Reference model
 ---------------
@@ -154,8 +154,16 @@ The driver offers the input beats in order. A beat stays on ``rb_data`` with ``r
      - in ``idle``, fewer than 4 (S + 78) + 2,133 cycles between the header transfers of a window that follows an idle period and the window directly behind it, and at least one such pair in the run
    * - tap write cut by a reset
      - the read-back after it shows the old entry or the written one. Over the phases of a run, whose reset delays grow, it never shows the old entry after a shorter delay has shown the written one, and both outcomes occur
+   * - lost or repeated sample beat
+     - a sample beat of a window frame that differs from its expected beat is reported as lost when it equals the next expected beat, and as repeated when it equals the one before. Every window frame must bring its 1,056 sample beats in order.
+   * - sustained load
+     - in ``stalls``, at least one pair of back-to-back windows, one single-cycle input gap and one single-cycle output hold, and as many sample beats taken and received as 1,056 times the windows received
+   * - idle memory
+     - no access to a sample or decision macro while no window is in flight, and in ``idle`` at least one idle stretch longer than 8,192 cycles
 
 The pass is not visible at the ports, so its length is checked through the window. The block specification gives a pass length of S + 78 cycles and a window of 13,709 cycles at full rate at ``LANES`` = 3. Of these, 2,133 cycles are load, unload, save and the next header, which do not depend on ``LANES``. A pass that is one cycle longer makes the window 4 cycles longer.
+
+The idle memory check is the one check that looks past the ports. It tests the idle rule of the block specification (section Memories while idle). The project's models of ``fakeram_256x128`` and ``fakeram7_256x34`` count every cycle with ``ce_in`` high in the package ``itic_access_pkg``, which the bench reads at each falling edge. An idle stretch starts at the transfer of the status beat that leaves no window in flight, or at edge Z+4 of a reset, and ends at the transfer of the next window header or at the next reset. Any access counted inside a stretch fails the run. A run whose windows leave both counts at zero fails too, since the models in use then count nothing. Sign-off takes the same models for both macros, so its bench, gate-level and mutant runs make the same check.
 
 A run fails on the first of these conditions with a line that gives the cycle, and it prints the first eight failures and stops at twenty. The last line is ``BENCH PASS`` or ``BENCH FAIL``. A watchdog fails the run after 40,000 cycles without a transfer on either port, or after 60,000 cycles for each window of the run plus 20,000.
 
@@ -175,8 +183,8 @@ Runs
      - Both ports at full rate. A configuration with adaptation and save on, one tap write and four back-to-back saving windows on entry {2, 5}, each window starting from the taps that the previous one saved.
      - Bit-exact output of four windows with adapting and saved taps, and ``FIGURE window_cycles``, the cycles between the third and fourth window-header transfers, which must equal the specified window length (N1, R1). The run also gives the switching activity for power.
    * - ``+test=stalls +seed=1`` (2, 3)
-     - Random input gaps (55% none, 25% one cycle, up to 400 cycles) and output stalls (single cycles, short bursts, and up to 800 cycles), with random data on ``rb_data`` between beats. Configuration, tap writes and reads, two windows on entries {1, 4} and {6, 2} with different channels and steps, a saving window read back, a save flag without save enable, bad beats, and a rewrite of an entry read back.
-     - No sample lost or repeated across all packet kinds, output hold under single-cycle and long stalls (R2), all four passes under stalls (R1).
+     - Random input gaps (55% none, 25% one cycle, up to 400 cycles) and output stalls (single cycles, short bursts, and up to 800 cycles), with random data on ``rb_data`` between beats. Configuration, tap writes and reads, a saving window on entry {1, 4} followed back to back by a second window on the same entry that starts from the saved taps, a window on entry {6, 2} with another channel and step, a saving window read back, a save flag without save enable, bad beats, and a rewrite of an entry read back.
+     - No sample lost or repeated across all packet kinds, output hold under single-cycle and long stalls (R2), all four passes under stalls (R1), and the sustained-load figures below.
    * - ``+test=reset``
      - Full-rate input, ``sd_ready`` high in 7 of 8 cycles and held low from the reset trigger on, so a beat waits on ``sd_ready`` when an output frame is cut. Five resets of 1 to 5 cycles: during the load of a window (after 500 sample beats), during detection (2,000 cycles after the last sample beat, with a tap write queued behind the window), during the unload of a saving window (after 300 sample beats), inside a tap write (after one data beat) and inside a tap-read response (after two beats). The input offered during each reset is the first beat of the next phase.
      - The reset rules of ``rb_ready``, ``sd_valid`` and ``sd_abort`` with a beat offered in every cycle of the reset and a transfer at edge Z+4 (R6), the receiver returning to idle on ``sd_abort`` only (N2), bad beats after a reset dropped (R3). Read-backs show that no cut packet or lost tap write reached the tap memory and that the cut saving window saved nothing. The last window, after a reset and with no configuration, shows the window count and dropped-beat count restarted and adaptation and save enable at their reset values.
@@ -191,9 +199,116 @@ Runs
      - A reset never lets through a tap write that it cuts and never undoes one already written, so the outcome changes once over the sweep. On the RTL, delays 0 to 3 lose the write and 4 to 11 let it through.
    * - ``+test=idle``
      - Full rate outside the idle periods. A configuration with adaptation and save on and step 3, tap writes of entries {3, 6}, {0, 2} and {7, 5} (soft, narrow and soft channels), fourteen windows on those entries with random save flags, and a read-back of each entry. Twelve idle periods lie between windows, one length in each of twelve log-spaced bands from 3 to 32,000 cycles or beats, drawn by the generator. Six are cycles with ``rb_valid`` low and six are dropped beats, and four of the twelve have output stalls. One window follows the window before it directly, and that one follows an idle period.
-     - Bit-exact output of every window after idle periods of 4 to 18,803 cycles at ``LANES`` = 3 and 3 to 23,665 at ``LANES`` = 2, the dropped-beat count in every status beat (R3), taps saved across idle periods, and the first header interval after idle.
+     - Bit-exact output of every window after idle periods of 4 to 18,803 cycles at ``LANES`` = 3 and 3 to 23,665 at ``LANES`` = 2, the dropped-beat count in every status beat (R3), taps saved across idle periods, and the first header interval after idle. No sample or decision macro is accessed in any idle stretch, the longest of which exceeds 8,192 cycles.
 
 The same runs at ``LANES`` = 2 check the segment layout of that lane count against the model (R1, R5).
+
+Sustained load
+--------------
+
+The three ``stalls`` runs are the sustained-load test. They share one case, with three windows of which the first two are back to back, and differ in the gaps and stalls that their seeds draw. Each prints its figures as ``FIGURE`` lines, counted at the ports from the first input beat on. The gap share is the cycles with ``rb_valid`` low between input beats over all cycles until the last input beat. The hold share is the cycles with ``sd_valid`` high and ``sd_ready`` low over all cycles with ``sd_valid`` high. A held beat is one that waited at least one cycle, and a single-cycle hold is one that waited exactly one.
+
+.. list-table:: Sustained-load figures, ``make sim`` and ``make sim-lanes2``
+   :header-rows: 1
+   :widths: 28 12 12 12 12 12 12
+
+   * - figure
+     - seed 1, 3 lanes
+     - seed 2, 3 lanes
+     - seed 3, 3 lanes
+     - seed 1, 2 lanes
+     - seed 2, 2 lanes
+     - seed 3, 2 lanes
+   * - windows, back-to-back pairs
+     - 3, 1
+     - 3, 1
+     - 3, 1
+     - 3, 1
+     - 3, 1
+     - 3, 1
+   * - input and output beats
+     - 3,193 and 3,190
+     - 3,193 and 3,190
+     - 3,193 and 3,190
+     - 3,193 and 3,190
+     - 3,193 and 3,190
+     - 3,193 and 3,190
+   * - sample beats in and out
+     - 3,168 and 3,168
+     - 3,168 and 3,168
+     - 3,168 and 3,168
+     - 3,168 and 3,168
+     - 3,168 and 3,168
+     - 3,168 and 3,168
+   * - input gaps, share of cycles
+     - 1,460, 24.7%
+     - 1,443, 22.1%
+     - 1,441, 23.8%
+     - 1,457, 19.0%
+     - 1,449, 17.2%
+     - 1,437, 17.8%
+   * - single-cycle input gaps
+     - 814
+     - 827
+     - 806
+     - 805
+     - 825
+     - 808
+   * - held output beats, share of cycles
+     - 58, 28.4%
+     - 77, 45.3%
+     - 59, 44.5%
+     - 60, 36.0%
+     - 103, 49.3%
+     - 58, 26.3%
+   * - single-cycle holds
+     - 20
+     - 23
+     - 18
+     - 19
+     - 38
+     - 21
+   * - sample beats lost, repeated
+     - 0, 0
+     - 0, 0
+     - 0, 0
+     - 0, 0
+     - 0, 0
+     - 0, 0
+
+Every window's cancelled samples are bit-exact against the model, so no sample is lost or repeated, and the run fails if the counts of sample beats in and out differ from 1,056 per window.
+
+Gate-level runs
+---------------
+
+Sign-off's gatesim check runs every entry of the bench's plusargs in the design description, the three ``stalls`` runs among them, on the synthesised and the final netlist, from three random starts and from all ones. The sustained-load test is therefore part of it as the configuration stands, and no run needs to be added. The configuration names the project's models for ``fakeram_256x128`` and ``fakeram7_256x34``, with the package ``itic_access_pkg``, so that the idle memory check counts accesses in every sign-off run. With the kit's models, which count nothing, every run with a window would fail.
+
+Sign-off's gatesim has not been run with this bench. Three runs were made on the final netlist of run R5 instead, built from the flattened netlist that R5's sign-off gatesim wrote, the project's macro models and this bench, with the Verilator options of that gatesim. All three pass, with the same cycles and figures as on the RTL.
+
+.. list-table:: Runs on the final netlist of run R5
+   :header-rows: 1
+   :widths: 24 20 14 12 30
+
+   * - run
+     - start
+     - cycles
+     - seconds
+     - figures
+   * - ``stalls`` seed 1
+     - random, Verilator seed 1
+     - 52,480
+     - 19.6
+     - 3 windows, 1 back-to-back pair, 814 single-cycle gaps, 20 single-cycle holds, 0 lost, 0 repeated
+   * - ``stalls`` seed 2
+     - all ones
+     - 52,843
+     - 18.3
+     - 3 windows, 1 back-to-back pair, 827 single-cycle gaps, 23 single-cycle holds, 0 lost, 0 repeated
+   * - ``idle``
+     - random, Verilator seed 3
+     - 233,776
+     - 69.7
+     - 14 idle stretches, longest 18,796 cycles, no macro access in them
 
 Commands
 --------
@@ -212,13 +327,17 @@ Commands
      - the same for ``itic_tb_lanes2`` under ``build/sim/lanes2``
    * - ``python3 model/itic_model.py``
      - the model's self-checks
+   * - ``make formal``
+     - the ``lane_select`` proof of section Mutant survivors at both lane counts, under ``build/formal`` (about 10 s, run by CI)
+   * - ``make formal-bad``
+     - the same proof on a damaged copy of the track, which must fail (run by CI)
 
 Each run's log is ``build/sim/lanes3/test=NAME.log``. A run passes when its last line is ``BENCH PASS`` and no line says ``BENCH FAIL`` or ``%Error``.
 
 Results
 -------
 
-All runs pass on the RTL at both lane counts. Times are wall-clock seconds of one run on one thread, about 9 s for all runs at ``LANES`` = 3 and 9 s at ``LANES`` = 2. The ``idle`` times were taken on a busy machine, where repeats ranged from 3.1 to 4.7 s at ``LANES`` = 3 and from 3.8 to 5.2 s at ``LANES`` = 2.
+All runs pass on the RTL at both lane counts. Times are wall-clock seconds of one run on one thread, as printed by ``make sim`` and ``make sim-lanes2`` on a machine busy with other jobs, about 10 s for all runs at ``LANES`` = 3 and 9 s at ``LANES`` = 2.
 
 .. list-table::
    :header-rows: 1
@@ -231,39 +350,39 @@ All runs pass on the RTL at both lane counts. Times are wall-clock seconds of on
      - seconds, 2 lanes
    * - ``workload``
      - 55,254
-     - 1.1
+     - 1.14
      - 77,782
-     - 0.8
+     - 0.77
    * - ``stalls`` seed 1
-     - 35,586
-     - 0.5
-     - 46,938
-     - 0.6
+     - 52,480
+     - 1.04
+     - 69,873
+     - 1.03
    * - ``stalls`` seed 2
-     - 35,405
-     - 0.5
-     - 47,104
-     - 0.7
+     - 52,843
+     - 0.90
+     - 70,346
+     - 1.02
    * - ``stalls`` seed 3
-     - 35,862
-     - 0.5
-     - 45,408
-     - 0.5
+     - 53,450
+     - 0.96
+     - 68,311
+     - 0.93
    * - ``reset``
      - 30,949
-     - 0.4
+     - 0.41
      - 42,171
-     - 0.5
+     - 0.51
    * - ``config``
      - 107,913
-     - 1.2
+     - 1.28
      - 124,809
-     - 1.1
+     - 1.12
    * - ``edges``
      - 27,841
-     - 0.4
+     - 0.37
      - 39,105
-     - 0.4
+     - 0.48
    * - ``cuts``
      - 841
      - 0.02
@@ -271,9 +390,9 @@ All runs pass on the RTL at both lane counts. Times are wall-clock seconds of on
      - 0.02
    * - ``idle``
      - 233,776
-     - 3.3
+     - 3.43
      - 318,833
-     - 4.0
+     - 3.05
 
 ``FIGURE window_cycles`` is 13,709 at ``LANES`` = 3, within the 14,100 of the specification, and 19,341 at ``LANES`` = 2, both equal to the window length that the bench expects.
 
@@ -304,11 +423,16 @@ Known weaknesses
 * The idle periods of ``idle`` are twelve fixed lengths for each lane count, drawn once. Idle periods before other packets and idle periods longer than 32,000 cycles (apart from the 65,536 dropped beats of ``config``) are not run.
 * The ``cuts`` sweep covers tap writes only, at full rate, and starts one edge after its trigger. A reset sampled at the edge at which the last data beat of a tap write transfers, which the interface specification defines as losing it, is not run.
 * The model, the generator and the bench come from one reading of the interface specification. The scalar cross-check shares that reading.
+* The idle memory check rests on the project's macro models and on the block specification, not on the ports. It covers the sample and decision macros only. Tap-memory accesses are not counted, and the pins of a macro in a netlist are checked only through the same models.
+* The sustained-load figures come from that one case, with three windows and one back-to-back pair. Stall patterns that follow the block's buffer levels are not run.
+* The ``lane_select`` proof assumes that no pass starts while one runs. That rule of the sequencer is exercised by every window of the bench but is not proved.
 
 Mutant survivors
 ----------------
 
-The sign-off mutant check passes its bars. Its latest draw, without the ``edges`` and ``cuts`` runs, left the six survivors below, with 27 of 30 caught over all modules and 17 of 20 in control logic. With those two runs, 28 of 30 and 18 of 20 are caught, and four survivors remain. The ``idle`` run leaves the same figures and the same four survivors. Three of them cannot change an output under legal inputs. The fourth shows only after an idle period that matches an internal counter, which no document defines.
+The sign-off mutant check passes its bars. Its latest draw, without the ``edges`` and ``cuts`` runs, left the six survivors below, with 27 of 30 caught over all modules and 17 of 20 in control logic. With those two runs, 28 of 30 and 18 of 20 are caught, and four survivors remain. The ``idle`` run leaves the same figures and the same four survivors. Three of them cannot change an output under legal inputs, and one of these three (``lane_select``) now rests on a finished proof. The fourth changes no output in any run, but it breaks the idle rule of the block specification, and the idle memory check catches it in ``idle`` and ``config``.
+
+The sign-off mutant check was run again on the bench with the idle memory check (``signoff run`` with ``--only mutants``, 880 s on 2 threads). It catches 28 of 30 mutants over all modules, with one more proved equivalent, and 19 of 20 in control logic. The ``running`` mutant is now caught, by ``config``, the first run in sign-off's order that fails on it, and three survivors remain: ``lane_select``, ``gradient_on`` and ``done_a_seen``.
 
 .. list-table::
    :header-rows: 1
@@ -321,10 +445,10 @@ The sign-off mutant check passes its bars. Its latest draw, without the ``edges`
    * - ``~rst_q`` stuck at 1 in the tap-memory enable of the sequencer, so only the first reset register holds a tap write off
      - ``cuts``. The tap write cut with reset delay 2 is written and the one with delay 3 is lost, and the bench fails on the second.
    * - a lane's read-request condition stuck at 0 in the logic of ``lane_select`` of track B, for lane 0
-     - None can. With the condition false, ``lane_select`` keeps the value set before it in the same block, which is 0 except in a preamble read. Preamble reads are issued in cycles 0 and 1 of a pass, and lane 0 requests words only from cycle 48 on, so the value is always 0, the number of lane 0. The proof did not finish on the full design.
+     - None can, proved by ``make formal``. With the condition false, ``lane_select`` keeps the value set before it in the same block, which is 0 except in a preamble read. Preamble reads are issued in cycles 0 and 1 of a pass, and lane 0 requests words only from cycle 49 on, so the value is always 0, the number of lane 0. The sign-off proof did not finish on the full design, so the proof is made on ``itic_track``, the smallest unit that holds both the request and the preamble. It shows by k-induction (SymbiYosys, yices, depth 8 half-cycle steps with the clock gates modelled) that in every state reached after a reset ``lane_select`` equals its value with lane 0's condition removed. It passes at ``LANES`` = 3 and 2 in about 5 s each. The lemmas are that lane 0's copies of reset and enable equal the track's, that lane 0 runs in step with the track's cycle counter up to cycle S + 68 and steps only up to S + 63, and that its word request is high only from cycle 49 on. The one input assumption is the track's own check that no pass starts while one runs, which the sequencer meets by starting a pass only after both pass-done pulses. The proof does not cover that assumption, which the bench exercises in every window. ``make formal-bad`` runs the proof on a copy of the track that also issues a preamble read in cycle 84, where lane 0 requests its second word, and the induction step fails on the ``lane_select`` property. A simulation of that copy of the track alone gives ``lane_select`` 0 in cycle 84 against 2 with the condition stuck at 0, so the failure is real.
    * - ``gradient_on`` stuck at 1 in the last lane of track A
      - None can. The lane then adds a gradient term in every enabled cycle while adapting, not only at its own offsets. Every block sum restarts from zero in cycle 69 + 8q, and the LMS unit takes it only in cycle 77 + 8q for q = 0 to S/8 - 1, so the terms added before cycle 69 or after cycle S + 68 never reach a sum that is taken. This holds in every lane, whatever the tail samples.
    * - ``done_a_seen`` stuck at 1 in the sequencer
      - None can. The two tracks are instances of one module with the same control inputs (reset, enable, pass start and number, load and unload strobes), and their pass-done pulse depends on control state only, never on samples, taps or decisions. Both pulse in the same cycle of every pass, also with input gaps, output stalls or a reset in mid-pass, so waiting for track B alone is the same as waiting for both.
    * - bit 0 of the constant that ``running`` takes at the end of a pass inverted in track B, so that it stays set
-     - None of the runs. The pass does not get longer, since track B still pulses pass done in the same cycle as track A, and the window stays at 13,709 cycles with the mutant. The cycle counter of track B runs on after the pass and wraps after 8,192 enabled cycles, and track B then repeats the preamble reads of a pass. The enable stays high while the block is idle, so cycles with ``rb_valid`` low advance the counter as dropped beats do. Such a read changes an output only when it meets a load write to the same sample macro, which it drops. That needs an idle period before a window that places a wrap inside the next load (5 of the 12 lengths from 3,500 to 3,511 dropped beats between two windows show it). The idle lengths of ``idle`` are drawn without regard to the counter, and the run passes with the mutant. In it, track B's counter wraps four times at ``LANES`` = 3 and never inside a load, the nearest 7 cycles after the last load write of the window that follows the idle period of 2,432 cycles. No document defines the counter, so no run is built on it.
+     - ``idle`` and ``config``, by the idle memory check. Track B's cycle counter runs on after the pass and wraps after 8,192 enabled cycles, and track B then repeats the preamble reads and the row writes of a pass while no window is in flight. On a copy of the RTL with this change in track B alone and the RTL's assertions removed, as the mutant check reads it, ``idle`` fails with ``ERROR cycle 121692: 1 sample-macro and 0 decision-macro accesses with no window in flight, idle since 117458``, 4,234 cycles into an idle stretch, and ``config`` fails in its stretch of 65,537 cycles. ``workload``, ``stalls`` seed 1 and ``reset`` still pass with it. With the assertions kept, as in ``make sim``, the track's own check that no pass starts while one runs also fails at the next pass start. Before the idle check, no run caught it. The pass does not get longer, since track B still pulses pass done in the same cycle as track A, and the window stays at 13,709 cycles with the mutant. The cycle counter of track B runs on after the pass and wraps after 8,192 enabled cycles, and track B then repeats the preamble reads of a pass. The enable stays high while the block is idle, so cycles with ``rb_valid`` low advance the counter as dropped beats do. Such a read changes an output only when it meets a load write to the same sample macro, which it drops. That needs an idle period before a window that places a wrap inside the next load (5 of the 12 lengths from 3,500 to 3,511 dropped beats between two windows show it). The idle lengths of ``idle`` are drawn without regard to the counter. Without the idle check the run passes with the mutant, since track B's counter wraps four times at ``LANES`` = 3 and never inside a load, the nearest 7 cycles after the last load write of the window that follows the idle period of 2,432 cycles. No document defines the counter, so no run is built on it, and the idle check needs only a stretch longer than 8,192 cycles.

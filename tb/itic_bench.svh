@@ -491,7 +491,7 @@
       decisions = itic_access_pkg::decision_accesses - decision_base;
       if (samples + decisions != 0) begin
         idle_accesses += samples + decisions;
-        fail($sformatf("%0d sample-macro and %0d decision-macro accesses with no window in flight, idle since cycle %0d",
+        fail($sformatf("%0d sample-macro and %0d decision-macro accesses with no window in flight, idle since %0d",
                        samples, decisions, idle_start));
         sample_base = itic_access_pkg::sample_accesses;
         decision_base = itic_access_pkg::decision_accesses;
