@@ -7,7 +7,7 @@ cts: $(BUILD)/cts/nilgiri_itic.odb
 route: $(BUILD)/route/nilgiri_itic.odb
 eco: $(BUILD)/eco/nilgiri_itic.odb
 final: $(BUILD)/final/nilgiri_itic.odb
-views: $(BUILD)/views/nilgiri_itic_ss.lib $(BUILD)/views/nilgiri_itic_ff.lib
+views: $(BUILD)/views/nilgiri_itic_ss.lib $(BUILD)/views/nilgiri_itic_ff.lib $(BUILD)/views/nilgiri_itic.shift.sdc
 
 # content stamps
 CTS_INPUTS = flow/cts.tcl flow/common.tcl flow/clock.tcl flow/restitch.tcl $(FUNC_SDC) $(BUILD)/place/nilgiri_itic.odb
@@ -15,7 +15,7 @@ GROUTE_INPUTS = flow/groute.tcl flow/common.tcl flow/clock.tcl $(FUNC_SDC) $(BUI
 DROUTE_INPUTS = flow/droute.tcl flow/common.tcl $(FUNC_SDC) $(BUILD)/groute/nilgiri_itic.odb
 ECO_INPUTS = flow/eco.tcl flow/common.tcl $(FUNC_SDC) $(BUILD)/route/nilgiri_itic.odb
 FINAL_INPUTS = flow/finish.tcl flow/common.tcl $(BUILD)/eco/nilgiri_itic.odb
-VIEWS_INPUTS = flow/views.tcl flow/common.tcl $(FUNC_SDC) $(BUILD)/final/nilgiri_itic.odb
+VIEWS_INPUTS = flow/views.tcl flow/common.tcl $(FUNC_SDC) constraints/nilgiri_itic.shift.sdc $(BUILD)/final/nilgiri_itic.odb
 
 $(BUILD)/cts.inputs.sha: $(BUILD)/place/nilgiri_itic.odb FORCE
 	@flow/stamp.sh $@ -- $(CTS_INPUTS)
@@ -66,3 +66,6 @@ $(BUILD)/final/nilgiri_itic.odb: $(BUILD)/final.inputs.sha
 $(BUILD)/views/nilgiri_itic_%.lib: $(BUILD)/views.inputs.sha
 	mkdir -p $(BUILD)/views
 	$(FLOW_ENV) VIEW_CORNER=$* $(OPENROAD) flow/views.tcl 2>&1 | tee $(BUILD)/views/views.$*.log
+
+$(BUILD)/views/nilgiri_itic.shift.sdc: $(BUILD)/views/nilgiri_itic_ss.lib
+	$(FLOW_ENV) VIEW_CORNER=ss VIEW_MODE=shift $(OPENROAD) flow/views.tcl 2>&1 | tee $(BUILD)/views/views.shift.log

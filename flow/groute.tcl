@@ -1,4 +1,5 @@
 source [file join [file dirname [info script]] common.tcl]
+source [file join [file dirname [info script]] clock.tcl]
 
 suppress_message STA 1111
 suppress_message STA 1140
@@ -33,6 +34,61 @@ check_constraints
 unset_case_analysis [get_ports scan_en]
 set_false_path -from [get_ports scan_en]
 estimate_parasitics -global_routing
+
+# clock balancing
+# The tree stage balances the clock on placement estimates that put every clock wire on M5. Global routing puts the
+# leaf nets on M2 and M3 with the signals, since the clock layers apply only to nets between tree cells, and on run R5
+# that took the skew from 40 ps to 87 ps at SS and one detoured leaf net to 80 ps of slew. Clock pins over 60 ps at
+# SS (about 45 ps at TT, where the limit is 60 ps) get a leaf buffer of their own, and the tree is then balanced
+# again on the global routes. insert_buffer legalizes through the detailed placer, which stops on a division by zero
+# until it has been run once in the session.
+write_clock_reports $out_dir {ss ff} ss _tree
+global_route -start_incremental
+detailed_placement
+
+# slow leaves
+set scene [list [sta::find_scene ss]]
+set loads {}
+foreach pin [all_registers -clock_pins] {
+  if {[[[[sta::sta_to_db_pin $pin] getInst] getMaster] isBlock]} continue
+  set vertex [lindex [$pin vertices] 0]
+  set slew [tcl::mathfunc::max {*}[lmap edge {rise fall} {$vertex slew_scenes_string $edge $scene max 0 3}]]
+  if {$slew > 60} {
+    dict lappend loads [get_full_name [get_nets -of_objects $pin]] $pin
+  }
+}
+set leaf_buffers 0
+foreach net [lsort [dict keys $loads]] {
+  set pins [dict get $loads $net]
+  set xs {}
+  set ys {}
+  foreach pin $pins {
+    set box [[[sta::sta_to_db_pin $pin] getInst] getBBox]
+    lappend xs [expr {([$box xMin] + [$box xMax]) / 2}]
+    lappend ys [expr {([$box yMin] + [$box yMax]) / 2}]
+  }
+  set x [ord::dbu_to_microns [expr {[tcl::mathop::+ {*}$xs] / [llength $xs]}]]
+  set y [ord::dbu_to_microns [expr {[tcl::mathop::+ {*}$ys] / [llength $ys]}]]
+  incr leaf_buffers
+  puts [format "%s: %d clock pins moved onto clkleaf_%d at (%.1f, %.1f)" $net [llength $pins] $leaf_buffers $x $y]
+  insert_buffer -buffer_cell BUFx12_ASAP7_75t_L -load_pins $pins -location [list $x $y] \
+    -buffer_name clkleaf_$leaf_buffers -net_name clknet_clkleaf_$leaf_buffers
+}
+detailed_placement
+global_route -end_incremental
+estimate_parasitics -global_routing
+
+# balancing
+global_route -start_incremental
+set skew_buffers [balance_clock_tree clkskew $out_dir/reports/balance.txt {
+  detailed_placement
+  global_route -end_incremental
+  estimate_parasitics -global_routing
+  global_route -start_incremental
+}]
+global_route -end_incremental -congestion_report_file $out_dir/reports/congestion_clock.rpt
+estimate_parasitics -global_routing
+write_clock_reports $out_dir {ss ff} ss
 
 # slew and capacitance repair
 # Extraction of the routed layout read slews up to 23% above the global-route estimate on the placement's
@@ -86,4 +142,5 @@ set shift_hold [tcl::mathfunc::min {*}[lmap end [find_timing_paths -path_delay m
 }]]
 set_case_analysis 0 [get_ports scan_en]
 
-write_timing_summary $out_dir [list [format "hold_wns_ps with scan_en free %.1f" $shift_hold]]
+write_timing_summary $out_dir [list [format "hold_wns_ps with scan_en free %.1f" $shift_hold] \
+  "clock_leaf_buffers $leaf_buffers" "clock_skew_buffers $skew_buffers"]

@@ -12,6 +12,16 @@ read_db $build/final/nilgiri_itic.odb
 set out_dir $build/views
 file mkdir $out_dir
 
+if {[info exists ::env(VIEW_MODE)] && $::env(VIEW_MODE) eq "shift"} {
+  read_libraries
+  read_spef $out_dir/nilgiri_itic.ss.spef
+  set ::clock_tree_built 1
+  read_sdc constraints/nilgiri_itic.shift.sdc
+  read_spef $out_dir/nilgiri_itic.ss.spef
+  write_sdc -no_timestamp $out_dir/nilgiri_itic.shift.sdc
+  exit
+}
+
 foreach {family date} {AO 211120 INVBUF 220122 OA 211120 SEQ 220123 SIMPLE 211120} {
   foreach vt {LVT RVT SLVT} {
     read_liberty [glob $platform/lib/NLDM/asap7sc7p5t_${family}_${vt}_${tag}_nldm_${date}.lib*]
@@ -48,10 +58,11 @@ set_clock_latency -source 0 [all_clocks]
 write_timing_model -library_name nilgiri_itic_$corner -cell_name nilgiri_itic $out_dir/nilgiri_itic_$corner.lib
 
 # abstract and constraints
-# The hand-off SDC is written from the full constraints, with the port budgets resolved against this layout.
+# The hand-off SDC of each mode is written from its full constraints, with the port budgets resolved against this
+# layout. OpenSTA cannot drop constraints once read, so the shift mode has a session of its own.
 if {$corner eq "ss"} {
   write_abstract_lef -bloat_occupied_layers $out_dir/nilgiri_itic.lef
   read_sdc $func_sdc
   unset_clock_latency -source [all_clocks]
-  write_sdc -no_timestamp $out_dir/nilgiri_itic.sdc
+  write_sdc -no_timestamp $out_dir/nilgiri_itic.func.sdc
 }
