@@ -26,9 +26,6 @@ set_timing_derate -late -net_delay 1.05
 set_timing_derate -early -cell_delay 0.90 [must_match get_lib_cells */fakeram*]
 set_timing_derate -late -cell_delay 1.10 [must_match get_lib_cells */fakeram*]
 
-# The chains shift with scan_en high, so the flops are timed through their scan inputs only.
-set_case_analysis 1 [must_match get_ports scan_en]
-
 # drivers and loads
 set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
 set_load 10 [all_outputs]
@@ -37,6 +34,8 @@ source /opt/signoff/sdc.tcl
 set outside [at_mean_arrival clk]
 
 # every port
+# scan_en is left free, so its paths to the SE pins and the clock gates' test enables are timed against its port
+# budget. The flops' D paths and the functional clock-gate enables are then timed at the shift period as well.
 set inputs [all_inputs -no_clocks]
 set outputs [all_outputs]
 set_input_delay {*}$outside -max 4000 $inputs
