@@ -318,3 +318,18 @@ Scan
 ----
 
 In scan shift (``scan_en`` high) the 16 chains shift one bit per clock from ``scan_in[i]`` to ``scan_out[i]``. Every clock gate passes the clock while ``scan_en`` is high. The chains are stitched after placement, so they exist only in the placed netlist. The flip-flops of the chains store the inverse of their data, which the shift pattern must allow for.
+
+``scan_en`` is timed only in scan shift, at the 10 ns shift period. It may start to change at the mean clock arrival at the registers and must be stable 4,000 ps after it. It is distributed to 15,010 loads (14,871 flip-flop SE pins and 139 clock-gate test enables), and in run R5 it settles well within one shift cycle but not within one functional cycle, so it must not be switched for an at-speed launch from shift.
+
+.. list-table:: ``scan_en`` at the SS corner, run R5
+   :header-rows: 1
+   :widths: 60 40
+
+   * - figure
+     - value
+   * - delay from the port to the latest SE pin
+     - 2,634 ps
+   * - worst slew at a load
+     - 260 ps (a clock-gate test enable, limit 320 ps)
+   * - setup slack against the 4,000 ps budget
+     - +3,219 ps

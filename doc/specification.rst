@@ -190,6 +190,8 @@ Tap-memory writes are held off while the first reset register or the sequencer's
 
 Scan is full. After global placement every flip-flop is replaced by its scan twin and stitched into one of 16 chains by location, from ``scan_in[i]`` to ``scan_out[i]``, and ``scan_en`` drives every clock gate's test enable, so that every chain shifts in scan mode. ASAP7's scan flip-flops have only an inverted output and no asynchronous reset, so the chains invert between stages, and the design has no asynchronous reset to bypass.
 
+In the ``shift`` mode ``scan_en`` is timed like every other port, from its 4,000 ps input delay to the SE pin of every scan flip-flop and the test enable of every clock gate. Because it is not held there, that mode also times the flip-flops' D paths and the functional clock-gate enables at the 10,000 ps period. In ``func`` it is held low.
+
 The clock tree is built from the ``clk`` pin with BUFx12 buffers, mostly on M5. The SRAM clock pins are taken off the clock net while the tree is built, because the tree builder would give them a tree of their own that arrives about 150 ps ahead of the registers. Each is then driven by a copy of the nearest leaf buffer that has only buffers between it and ``clk``, placed at the macro's clock pin, so that no SRAM is clocked through a clock gate. Subtrees whose pins all arrive early are then delayed at their input by chains of small buffers, until every register and SRAM clock pin lies within 40 ps of the latest at SS. Once the tree is balanced, each chain is stitched again in a new order. It keeps its flip-flops and its ports, and the flip-flops on one leaf clock net follow one another, so that few shift paths run between two leaves of the tree, where the skew and the derates of the tree call for hold buffers.
 
 .. list-table:: Timing budgets
