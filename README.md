@@ -19,7 +19,7 @@ Run R5 (record runs/R5_make_signoff.rst) is one `make signoff` from a fresh clon
 - `clocks`: 4 of 14,871 register clock pins are over the 60 ps clock slew limit at TT, worst 68.5 ps at `u_track_a.u_lane0.magnitude_high[37]/CLK`. All four are on one leaf net behind a clock gate of track A's lane 0, whose route to them detours about 75 um, mostly on M3. The driver's own slew is 17.8 ps, so the ECO's threshold swaps cannot repair it; the tree or the clock routing must change, and the tree and both routes run again. The row is in `signoff/pending`.
 - The project's clock skew check (`make clock-skew`) measures 84.9 ps at SS on the final layout, against 80 ps (72.4 ps at TT and 66.1 ps at FF pass); after the tree it was 40.4 ps. Several routed tree nets have 99 to 123 ps of slew at SS, which points to the same clock routing, though each net's route is not yet traced. The row is in `signoff/pending`. The other own checks (scan shift on the placed and final netlists, the four-state reset check, Vt share, utilization, routed path-group slack, outline and pins) pass.
 
-Since record runs/S2_scan_enable.rst, the shift mode times `scan_en` against its port budget instead of holding it high. Sign-off's `slack` on R5's layout then fails hold in `shift` at SS, TT and FF (worst -24.6 ps at TT) at the one SE pin that hangs on the scan enable's port buffer, because the flow's repair sessions false-path `scan_en` for hold as well. The row is in `signoff/pending`. The scan enable reaches its last load 2.63 ns after the port at SS, through the port buffer and a chain of 22 more, with +3.2 ns of setup slack.
+Since record runs/S2_scan_enable.rst, the shift mode times `scan_en` against its port budget instead of holding it high. Sign-off's `slack` on R5's layout then fails hold in `shift` at SS, TT and FF (worst -24.6 ps at TT, at the SE pin that hangs on the scan enable's port buffer, and up to -2.1 ps at two SE pins on the next buffer), because the flow's repair sessions false-path `scan_en` for hold as well. The row is in `signoff/pending`. The scan enable reaches its last load 2.63 ns after the port at SS, through the port buffer and a chain of 22 more, with +3.2 ns of setup slack.
 
 The ECO stage of R5 made two threshold swaps: one for hold (-3.3 to +4.1 ps) and one for slew, which took the hold buffer `hold4678` from 336 to 272 ps and cleared the last electrical miss of run R4. Runs R1 to R4 and their records in `runs/` show how the flow reached this point.
 
