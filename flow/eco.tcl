@@ -30,13 +30,13 @@ if {![grt::have_routes]} {
 }
 
 # constraints
-# As in the clock tree and global route stages, the scan enable is left free, so that the shift paths keep their
-# hold repair, and its own paths are untimed.
+# As in the global route stage, the scan enable is left free, so that the shift paths keep their hold repair, and
+# its own paths are timed for hold only.
 set ::clock_tree_built 1
 read_sdc $func_sdc
 check_constraints
 unset_case_analysis [get_ports scan_en]
-set_false_path -from [get_ports scan_en]
+set_false_path -setup -from [get_ports scan_en]
 define_process_corner -ext_model_index 0 X
 
 proc extract_routed {spef} {

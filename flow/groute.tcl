@@ -25,14 +25,15 @@ pin_access
 global_route -congestion_report_file $out_dir/reports/congestion.rpt -verbose
 
 # constraints
-# The port budgets follow the built tree. The scan enable is left free, as in the clock tree stage, with its own
-# paths untimed.
+# The port budgets follow the built tree. The scan enable is left free, as in the clock tree stage. Its own paths
+# have the 10 ns shift period for setup, so only their hold is repaired here, against the 0 ps minimum budget that
+# the shift mode gives them too.
 estimate_parasitics -global_routing
 set ::clock_tree_built 1
 read_sdc $func_sdc
 check_constraints
 unset_case_analysis [get_ports scan_en]
-set_false_path -from [get_ports scan_en]
+set_false_path -setup -from [get_ports scan_en]
 estimate_parasitics -global_routing
 
 # clock balancing
