@@ -163,7 +163,7 @@ include scripts/checks.mk
 # sign-off
 SIGNOFF := signoff run signoff/nilgiri_itic.toml -j $(THREADS)
 
-.PHONY: ci ci-checks signoff signoff-function signoff-early
+.PHONY: ci signoff signoff-function signoff-early
 
 signoff-function:
 	$(SIGNOFF) --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff/function
@@ -184,13 +184,12 @@ signoff:
 	exit $$status
 
 # the test command of the README, run by CI
-# Two jobs of two threads each keep CI within four threads. The function checks take one job, and the flow through
-# the CI placement takes the other, with the checks of the placed database and the constraint checks' failing cases
-# after it.
+# Two jobs of two threads each keep CI within four threads. The function checks run beside the flow through the CI
+# placement, then the early sign-off runs beside the floorplan and scan check and the failing cases.
 CI_JOBS := 2
 CI_THREADS := 2
 
 ci:
-	$(MAKE) -j $(CI_JOBS) -O THREADS=$(CI_THREADS) PLACED_DB=$(BUILD)/place_ci/nilgiri_itic.odb signoff-function ci-checks
-
-ci-checks: signoff-early check-floorplan check-floorplan-bad check-constraints-bad
+	$(MAKE) -j $(CI_JOBS) -O THREADS=$(CI_THREADS) signoff-function place-ci
+	$(MAKE) -j $(CI_JOBS) -O THREADS=$(CI_THREADS) PLACED_DB=$(BUILD)/place_ci/nilgiri_itic.odb \
+	  signoff-early check-floorplan check-floorplan-bad check-constraints-bad
