@@ -67,7 +67,7 @@ Checks
      - ``utilization``, ``outline`` and their bad inputs
    * - ``PLACED_DB``
      - ``$(BUILD)/place/nilgiri_itic.odb``
-     - ``scan-shift``, ``utilization``, ``outline`` and the bad inputs of every check but ``group-slack``
+     - ``scan-shift``, ``utilization``, ``outline`` and the bad inputs of every check but ``group-slack``, and in the Makefile ``check-floorplan``, ``check-floorplan-bad`` and ``signoff-early``, which ``make ci`` points at ``$(BUILD)/place_ci/nilgiri_itic.odb``
    * - ``SCAN_FINAL``
      - ``$(BUILD)/final/nilgiri_itic.v``
      - ``scan-shift-final``, which also takes a database (``.odb``)

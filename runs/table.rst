@@ -127,3 +127,14 @@ Placed timing is at SS with ideal clocks, 5% derates and 30 ps of setup uncertai
      - 0 router markers; sign-off drc, lvs, routing pass; clocks fails on 4 clock pins
      - 41,673
      - R5_make_signoff
+   * - C1, C2
+     - a033aa2, flow 0d9bc66 and 23ebe9b
+     - CI placement, neither timing-driven nor routability-driven (``make ci``)
+     - 97,739
+     - -14.1 (CI placement, not a release figure)
+     - -48.2
+     - not run
+     - not run
+     - not run
+     - 41,673
+     - C1_ci_split
