@@ -192,4 +192,4 @@ CI_THREADS := 2
 ci:
 	$(MAKE) -j $(CI_JOBS) -O THREADS=$(CI_THREADS) signoff-function place-ci
 	$(MAKE) -j $(CI_JOBS) -O THREADS=$(CI_THREADS) PLACED_DB=$(BUILD)/place_ci/nilgiri_itic.odb \
-	  signoff-early check-floorplan check-floorplan-bad check-constraints-bad
+	  signoff-early check-floorplan check-floorplan-bad check-constraints-bad formal formal-bad

@@ -73,7 +73,7 @@ The project needs the `signoff` command installed on the build machine; it is th
 
 | command | what it does |
 |---|---|
-| `make ci` | the test command: `signoff run --only lock,design,bench,coverage,mutants` beside the flow through the CI placement (`make place-ci`), then `signoff run --early` on that database, the project's floorplan and scan check, its failing case and the failing cases of the stage constraint checks |
+| `make ci` | the test command: `signoff run --only lock,design,bench,coverage,mutants` beside the flow through the CI placement (`make place-ci`), then `signoff run --early` on that database, the project's floorplan and scan check, its failing case, the failing cases of the stage constraint checks, and the `lane_select` proof (`make formal`) with its failing case |
 | `make sim`, `make sim-lanes2` | the bench at `LANES` = 3 and 2 |
 | `make cases` | regenerates `tests/cases/` from the reference model |
 | `make place` | synthesis, floorplan, power grid, placement with scan |
