@@ -34,7 +34,7 @@ The routability pass cost 1 min 36 s and feeds no check, so CI leaves it out as 
 Runs
 ----
 
-Both runs are ``.ci/run`` in a fresh clone directly under the work folder, with an empty build folder and an empty home, and only ``HOME``, ``PATH``, ``FLOW_HOME`` and ``PDK_ROOT`` set. Other jobs shared the machine, so times vary by some tens of seconds. In C1 (commit 0d9bc66) one make ran every part, and ``check-constraints-bad`` took the second job when synthesis ended, which held the floorplan back. C2 (commit 23ebe9b) runs the constraint cases after placement.
+Both runs are ``.ci/run`` in a fresh clone directly under the work folder, with an empty build folder and an empty home, and only ``HOME``, ``PATH``, ``FLOW_HOME`` and ``PDK_ROOT`` set. Other jobs shared the machine, so times vary by some tens of seconds. In C1 (commit 3cb81bb) one make ran every part, and ``check-constraints-bad`` took the second job when synthesis ended, which held the floorplan back. C2 (commit 06a07ec) runs the constraint cases after placement.
 
 .. list-table::
    :header-rows: 1

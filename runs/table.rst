@@ -128,7 +128,7 @@ Placed timing is at SS with ideal clocks, 5% derates and 30 ps of setup uncertai
      - 41,673
      - R5_make_signoff
    * - C1, C2
-     - a033aa2, flow 0d9bc66 and 23ebe9b
+     - a033aa2, flow 3cb81bb and 06a07ec
      - CI placement, neither timing-driven nor routability-driven (``make ci``)
      - 97,739
      - -14.1 (CI placement, not a release figure)

@@ -86,4 +86,4 @@ Runs are pinned to `THREADS` (default 8), and detailed routing to `DROUTE_THREAD
 
 The timing ECO's `ECO_REPAIR` is `vt` by default (hold repair by threshold swaps, which keep the routed wires); `0` passes the routed database through, and `1` repairs with buffers and sizing and routes the changed nets again, which failed on run R2 and is kept only for study.
 
-CI runs `.ci/run`, which installs the Debian packages it needs, checks for the EDA tools and the ASAP7 platform, and runs `make ci` as two jobs of two threads each. Synthesis, floorplan and power grid are the release stages. The CI placement (`flow/place_ci.tcl`) is the release placement with global placement neither timing-driven nor routability-driven, and it is written to `build/place_ci`, which no later stage reads. Its slack is therefore not the release figure (-14.1 ps at SS against R5's +55.7 ps), and CI judges no placed slack. Run C2 (commit 23ebe9b, from a fresh clone with an empty build folder and home) took 21 minutes: 15 minutes of function checks beside 15 minutes of synthesis, floorplan, power grid and placement, then 6 minutes of early sign-off beside the floorplan checks. Run P3, with the release placement and the parts one after another, took 65 minutes.
+CI runs `.ci/run`, which installs the Debian packages it needs, checks for the EDA tools and the ASAP7 platform, and runs `make ci` as two jobs of two threads each. Synthesis, floorplan and power grid are the release stages. The CI placement (`flow/place_ci.tcl`) is the release placement with global placement neither timing-driven nor routability-driven, and it is written to `build/place_ci`, which no later stage reads. Its slack is therefore not the release figure (-14.1 ps at SS against R5's +55.7 ps), and CI judges no placed slack. Run C2 (commit 06a07ec, from a fresh clone with an empty build folder and home) took 21 minutes: 15 minutes of function checks beside 15 minutes of synthesis, floorplan, power grid and placement, then 6 minutes of early sign-off beside the floorplan checks. Run P3, with the release placement and the parts one after another, took 65 minutes.
