@@ -177,3 +177,15 @@ group-slack-bad:
 	grep -E '^(PASS|FAIL)' $(CHECKS)/bad/group_slack.log
 	$(call expect_failure,$(CHECKS)/bad/group_slack.log,"group_slack enable: worst setup slack -" \
 	  "group_slack taps: the constraints define no such path group")
+
+# scan-enable settling
+# A report, not a check: the latest arrival of scan_en at its enable pins and the worst slew on its buffer tree at SS
+# in the shift mode, on the final layout with the views stage's SS extraction. Sign-off's slack check times these
+# paths. The report stops with an error where it cannot measure, and it needs make views first.
+.PHONY: scan-en-report
+scan-en-report:
+	@mkdir -p $(CHECKS)
+	DATABASE=$(FINAL_DB) SPEF=$(BUILD)/views/nilgiri_itic.ss.spef BUILD=$(BUILD) \
+	  $(CHECK_OPENROAD) scripts/scan_en_report.tcl > $(CHECKS)/scan_en_report.log 2>&1 \
+	  || { grep -E '^(ERROR|Error)' $(CHECKS)/scan_en_report.log; exit 1; }
+	grep '^scan_en:' $(CHECKS)/scan_en_report.log
