@@ -17,8 +17,8 @@ done
 [ -n "${FLOW_HOME:-}" ] || fail "FLOW_HOME is not set"
 library=$FLOW_HOME/platforms/asap7/lib/NLDM
 [ -n "$design" ] && [ -f "$design" ] || fail "no database or netlist at '$design'"
-for file in scripts/scan_shift_tb.sv tb/models/ICGx1_ASAP7_75t_R.v tb/models/fakeram_256x128.v \
-  tb/models/fakeram7_256x34.v tb/models/fakeram7_64x256.v; do
+for file in scripts/scan_shift_tb.sv tb/models/ICGx1_ASAP7_75t_R.v tb/models/itic_access_pkg.sv \
+  tb/models/fakeram_256x128.v tb/models/fakeram7_256x34.v tb/models/fakeram7_64x256.v; do
   [ -f $file ] || fail "$file is missing"
 done
 mkdir -p $out
@@ -85,7 +85,8 @@ done
 cycles=$(( 2 * ((flops + 15) / 16) + 64 ))
 verilator --binary --timing -j $threads -Wno-fatal -Wno-lint -Wno-style --top-module scan_shift_tb \
   -MAKEFLAGS "OPT_FAST=-O0 OPT_SLOW=-O0 OPT_GLOBAL=-O0" -Mdir $out/obj -o scan_shift_tb \
-  $models $out/more_cells.v tb/models/fakeram_256x128.v tb/models/fakeram7_256x34.v tb/models/fakeram7_64x256.v \
+  $models $out/more_cells.v tb/models/itic_access_pkg.sv tb/models/fakeram_256x128.v tb/models/fakeram7_256x34.v \
+  tb/models/fakeram7_64x256.v \
   $netlist scripts/scan_shift_tb.sv > $out/build.log 2>&1 \
   || fail "verilator stopped, see $out/build.log"
 $out/obj/scan_shift_tb +verilator+quiet +cycles=$cycles +flops=$flops > $out/sim.log 2>&1

@@ -19,7 +19,21 @@ for file in $rtl_dir/nilgiri_itic.v $models scripts/xcheck_tb.sv; do
 done
 
 # build
-mkdir -p $out
+# The bench's access counters live in a SystemVerilog package, which Icarus cannot assign. The check runs on run-time
+# copies of the two counting macro models with their counter line taken out, and stops if a model does not have
+# exactly one.
+mkdir -p $out/models
+counted=""
+for model in $models; do
+  if grep -q 'itic_access_pkg::' $model; then
+    [ "$(grep -c 'itic_access_pkg::' $model)" -eq 1 ] || fail "$model has more than one access counter line"
+    copy=$out/models/$(basename $model)
+    grep -v 'itic_access_pkg::' $model > $copy
+    model=$copy
+  fi
+  counted="$counted $model"
+done
+models=$counted
 iverilog -g2012 -s xcheck_tb -o $out/xcheck.vvp $rtl_dir/*.v $models scripts/xcheck_tb.sv > $out/compile.log 2>&1 \
   || fail "iverilog stopped, see $out/compile.log"
 
