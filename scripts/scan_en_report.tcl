@@ -31,7 +31,7 @@ set ::clock_tree_built 1
 read_sdc $sdc
 read_spef $::env(SPEF)
 
-# the scan enable's tree: every net reached from the port through buffers
+# the scan enable's tree: every net reached from the port through buffers and hold buffers
 set block [ord::get_db_block]
 set port [$block findBTerm scan_en]
 if {$port eq "NULL"} {
@@ -45,7 +45,7 @@ for {set i 0} {$i < [llength $nets]} {incr i} {
     if {![$iterm isInputSignal]} continue
     set inst [$iterm getInst]
     lappend tree_pins [$inst getName]/[[$iterm getMTerm] getName]
-    if {[string match BUF* [[$inst getMaster] getName]]} {
+    if {[regexp {^(BUF|HB)} [[$inst getMaster] getName]]} {
       foreach out [$inst getITerms] {
         if {[$out isOutputSignal] && [$out getNet] ne "NULL"} {
           lappend nets [$out getNet]
@@ -105,6 +105,8 @@ foreach pin $tree_pins {
   }
 }
 set buffers [expr {[llength $nets] - 1}]
+set last_pin [string map {\\[ [ \\] ]} $last_pin]
+set slew_pin [string map {\\[ [ \\] ]} $slew_pin]
 puts [format "scan_en: %d enable pins, %d buffers; latest arrival %.1f ps after the port at SS, at %s" \
   [llength $enables] $buffers $last $last_pin]
 puts [format "scan_en: worst slew %.1f ps at SS over %d tree pins, at %s" $worst_slew [llength $tree_pins] $slew_pin]
