@@ -288,7 +288,7 @@ Sizes and margins
 Planned size
 ------------
 
-The requirements estimate about 50,000 placed cells, and the plan assumed about 6,200 cells a lane. ``LANES`` = 3 is fixed by the throughput target, so the planned size is that of the netlist: 97,739 cells at synthesis of the frozen RTL, and 106,320 placed cells on the final layout of run R5, taps, fill and macros aside. The locked limits plan 100,000 cells, and sign-off counts 89,616 on run R5 with buffers and ties left out.
+The requirements estimate about 50,000 placed cells, and the plan assumed about 6,200 cells a lane. ``LANES`` = 3 is fixed by the throughput target, so the planned size is that of the netlist: 97,739 cells at synthesis of the frozen RTL, and 106,320 placed cells on the final layout of run R5, taps, fill and macros aside (100,800 in run R6, whose chains are restitched after the tree and which needs 5,433 hold buffers against R5's 11,004; the table below is R5's). The locked limits plan 100,000 cells, and sign-off counts 89,616 on run R5 with buffers and ties left out.
 
 .. list-table:: Cells by unit, run R5
    :header-rows: 1

@@ -283,7 +283,7 @@ Gate-level runs
 
 Sign-off's gatesim check runs every entry of the bench's plusargs in the design description, the three ``stalls`` runs among them, on the synthesised and the final netlist, from three random starts and from all ones. The sustained-load test is therefore part of it as the configuration stands, and no run needs to be added. The configuration names the project's models for ``fakeram_256x128`` and ``fakeram7_256x34``, with the package ``itic_access_pkg``, so that the idle memory check counts accesses in every sign-off run. With the kit's models, which count nothing, every run with a window would fail.
 
-Sign-off's gatesim has not been run with this bench. Three runs were made on the final netlist of run R5 instead, built from the flattened netlist that R5's sign-off gatesim wrote, the project's macro models and this bench, with the Verilator options of that gatesim. All three pass, with the same cycles and figures as on the RTL.
+Run R6's sign-off ran its gatesim with this bench and the project's macro models on the synthesised and the final netlist, and passed all 18 items; the three ``stalls`` runs are among them. Before that, three runs were made on the final netlist of run R5, built from the flattened netlist that R5's sign-off gatesim wrote, the project's macro models and this bench, with the Verilator options of that gatesim. All three pass, with the same cycles and figures as on the RTL.
 
 .. list-table:: Runs on the final netlist of run R5
    :header-rows: 1

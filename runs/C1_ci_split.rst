@@ -113,3 +113,13 @@ Not covered
 - CI does not run the timing-driven or routability passes of the release placement, so a fault in them, or a congested release placement, shows only in ``make place``. The scan chains follow the placement order, so CI's chains contain other flops than the release chains, with the same count and lengths.
 - The target of 20 minutes is missed by about a minute. Synthesis, on one thread, is now the largest part, and CI keeps the release synthesis so that the netlist it checks is the release one.
 - The old serial target was not timed part by part on this machine, so its column takes the stage times of R5 (8 threads) and the total of P3.
+
+C3: the same target on commit a8110ef
+-------------------------------------
+
+``.ci/run`` from a fresh clone of commit a8110ef, with an empty build folder and an empty home, beside run R6's
+synthesis and placement on the same machine (8 more threads), took 21 min 13 s of wall time (``time``: real 21m12.7s,
+user 53m58.3s). The function checks passed (lock, design, bench, coverage, mutants), both ``lane_select`` proofs
+passed, every failing case failed as expected, and the early sign-off gave SIGNOFF PARTIAL with lock, placement,
+exceptions, constrained and sdc passing. The mutant check named two survivors in this run, ``lane_select`` in track B
+and ``gradient_on`` in track A's lane 2.

@@ -1,14 +1,31 @@
 name,figure,value
+nilgiri_itic,bench_back_to_back_windows,1
+nilgiri_itic,bench_held_beats,58
+nilgiri_itic,bench_idle_accesses,0
+nilgiri_itic,bench_idle_longest_cycles,18796
+nilgiri_itic,bench_idle_stretches,14
+nilgiri_itic,bench_input_beats,3193
+nilgiri_itic,bench_input_gap_percent,24.7
+nilgiri_itic,bench_input_gaps,1460
+nilgiri_itic,bench_output_beats,3190
+nilgiri_itic,bench_output_hold_percent,28.4
+nilgiri_itic,bench_sample_beats_in,3168
+nilgiri_itic,bench_sample_beats_out,3168
+nilgiri_itic,bench_samples_lost,0
+nilgiri_itic,bench_samples_repeated,0
+nilgiri_itic,bench_single_cycle_gaps,814
+nilgiri_itic,bench_single_cycle_holds,20
 nilgiri_itic,bench_window_cycles,13709
-nilgiri_itic,cell_area_um2,15002.6
+nilgiri_itic,bench_windows,3
+nilgiri_itic,cell_area_um2,14600
 nilgiri_itic,core_area_um2,41673.1
 nilgiri_itic,die_area_um2,43492.7
 nilgiri_itic,excepted_endpoints,0
-nilgiri_itic,exceptions,2
-nilgiri_itic,hold_slack_ns,0.004091
+nilgiri_itic,exceptions,1
+nilgiri_itic,hold_slack_ns,0.003038
 nilgiri_itic,period_ns,1
-nilgiri_itic,power_mw,81.3308
-nilgiri_itic,setup_slack_ns,0.010365
+nilgiri_itic,power_mw,80.9576
+nilgiri_itic,setup_slack_ns,0.019587
 nilgiri_itic,synth_cells,97739
-nilgiri_itic,timed_endpoints,61950
-nilgiri_itic,wire_length_um,628246
+nilgiri_itic,timed_endpoints,76960
+nilgiri_itic,wire_length_um,619992

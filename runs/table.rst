@@ -127,8 +127,19 @@ Placed timing is at SS with ideal clocks, 5% derates and 30 ps of setup uncertai
      - 0 router markers; sign-off drc, lvs, routing pass; clocks fails on 4 clock pins
      - 41,673
      - R5_make_signoff
-   * - C1, C2
-     - a033aa2, flow 3cb81bb and 06a07ec
+   * - R6
+     - a033aa2, flow a8110ef
+     - one ``make signoff`` from a fresh clone: GDS, views, full sign-off, own checks
+     - 100,800 on the final layout
+     - 19.6 (sign-off)
+     - 0.0
+     - +3.0 ps (sign-off, worst corner)
+     - none
+     - 0 router markers; sign-off drc, lvs, routing pass; slack and clocks fail only on stale pending rows
+     - 41,673
+     - R6_make_signoff, R6_clock_routing, R6_chain_order
+   * - C1, C2, C3
+     - a033aa2, flow 3cb81bb, 06a07ec and a8110ef
      - CI placement, neither timing-driven nor routability-driven (``make ci``)
      - 97,739
      - -14.1 (CI placement, not a release figure)
