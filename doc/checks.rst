@@ -105,7 +105,7 @@ The clock reaches the flops through the clock tree and the clock gates as modell
 Unknown outputs after reset
 ---------------------------
 
-``scripts/xcheck.sh`` compiles the RTL with the macro and clock-gate models in Icarus (``-g2012``), which keeps four-state values. In the testbench ``scripts/xcheck_tb.sv`` every register starts unknown. ``rst_n`` is low for five cycles, then a configuration packet, a tap write of entry 45 and a tap read of the same entry are sent with gaps between packets, during which ``rb_data`` is unknown. ``sd_ready`` is low in one cycle of five. From the first rising edge at which ``rst_n`` is sampled low, the outputs are sampled in the middle of every cycle for 200 cycles, and any unknown value fails the check. The tap-read response must come back with the written data, so a stimulus that never reaches the output fails too.
+``scripts/xcheck.sh`` compiles the RTL with the macro and clock-gate models in Icarus (``-g2012``), which keeps four-state values. Icarus cannot assign the package variables with which the sample and decision memory models count accesses for the bench, so the check compiles run-time copies of those two models without their one counter line, and stops if a model has more than one. In the testbench ``scripts/xcheck_tb.sv`` every register starts unknown. ``rst_n`` is low for five cycles, then a configuration packet, a tap write of entry 45 and a tap read of the same entry are sent with gaps between packets, during which ``rb_data`` is unknown. ``sd_ready`` is low in one cycle of five. From the first rising edge at which ``rst_n`` is sampled low, the outputs are sampled in the middle of every cycle for 200 cycles, and any unknown value fails the check. The tap-read response must come back with the written data, so a stimulus that never reaches the output fails too.
 
 In the first three cycles of reset the RTL's port assertions in ``nilgiri_itic`` see unknown memory enables, because the reset has not yet passed through the reset registers. The check counts these and prints their number, and any assertion that fails after the reset is released fails the check.
 
@@ -174,3 +174,8 @@ The checks have been run on the databases of the flow as far as it has been run,
      - not run, no routed database yet
 
 Every bad input except that of ``group-slack`` has been seen to fail with its expected line. The bad input of ``group-slack`` needs a routed database.
+
+Scan-enable report
+------------------
+
+``make scan-en-report`` (``scripts/scan_en_report.tcl``) is a measurement without a verdict. On the final layout, with the views stage's SS extraction and the shift constraints, it follows ``scan_en`` from its port through buffers and hold buffers to every SE pin and clock-gate test enable, and prints the latest arrival after the port and the worst slew over the tree's pins at SS. Sign-off's slack check times these paths in the shift mode. The report stops with an error when an input is missing or a pin has no arrival, as it did when it was run without a database.

@@ -1,16 +1,16 @@
 Nilgiri-ITIC integration notes
 ==============================
 
-Nilgiri-ITIC is delivered to the chip as one hard block, ``nilgiri_itic``, with a die of 254.880 x 170.640 um and the core 2.16 um inside it on every side. It has one clock, ``clk``, signal pins on the north, east and south edges, and its supply pins on M9. Every figure below comes from run R5 (commit 3df1fd5, RTL a033aa2) unless another run is named. The clock tree will be built again in a later run, and the insertion delay, the timing views, the parasitics and the reference register of the constraints will change with it.
+Nilgiri-ITIC is delivered to the chip as one hard block, ``nilgiri_itic``, with a die of 254.880 x 170.640 um and the core 2.16 um inside it on every side. It has one clock, ``clk``, signal pins on the north, east and south edges, and its supply pins on M9. Every figure below comes from run R6 (one ``make signoff`` from a fresh clone of commit a8110ef, RTL a033aa2) unless another run is named. Synthesis, floorplan, power grid and placement are the same in runs R5 and R6, so the pins and straps are those of both runs.
 
-The block is not signed off. Run R5's sign-off failed on clock-pin slew, as listed under open items below.
+The block is not yet signed off by the project's closing run. Run R6's layout passes every item of sign-off's checks, but R6's ``make signoff`` ended in SIGNOFF FAIL on two rows of ``signoff/pending`` that R5's misses had left and R6 no longer needed, and the full sign-off run again on R6's layout with the rows removed gave SIGNOFF PASS, 28 passed (R6b, 10e620a). See Open items.
 
 Pins
 ----
 
 All signal pins are placed on the die edge, 0.4 um deep and 24 nm wide. The ``rb_*`` and south pins are drawn on M5. The ``sd_*`` pins are drawn on M4 along the M4 tracks, because the router found no access point on the M4 stubs of the floorplan. Positions are pin centres, along x on the north and south edges and along y on the east edge. No pin is placed on the west edge.
 
-.. list-table:: Signal pins, run R5
+.. list-table:: Signal pins, runs R5 and R6
    :header-rows: 1
    :widths: 9 7 44 22 18
 
@@ -52,7 +52,7 @@ Supply
 
 The supply pins are the M9 straps of the block's grid, 12 for VDD and 12 for VSS. Each runs the height of the core, so the chip's M9 straps must land on them. Below M9 the block has its own M8 straps, M7 straps every 4.32 um, an M5 and M6 grid with macro grids over the SRAMs, and M1 and M2 rails.
 
-.. list-table:: M8 and M9 straps, run R5
+.. list-table:: M8 and M9 straps, runs R5 and R6
    :header-rows: 1
    :widths: 8 8 12 10 36 26
 
@@ -87,19 +87,19 @@ The supply pins are the M9 straps of the block's grid, 12 for VDD and 12 for VSS
      - y = 14.16 + 21.6 k, k = 0 to 7
      - x 7.59 to 253.36
 
-Sign-off's static drop analysis of run R5 feeds each net at its 12 M9 pin shapes as ideal supplies. It found 1.05% (7.37 mV) on VDD at ``u_dec_b1`` and 0.99% (6.93 mV) on VSS at ``u_dec_a0``, against the limit of 3%. The drop of the chip's own grid up to the M9 pins comes on top. The power check of the same run gives 81.3 mW at TT on the workload run, of which 46.4 mW is in the nine macros. The macros' power is only what the fakeram Liberty views and the sign-off configuration state, and the configuration gives 3.0 mW for each sample memory (``fakeram_256x128``), 3.0 mW for the tap memory (``fakeram7_64x256``) and 1.5 mW for each decision memory (``fakeram7_256x34``). The power and the drop are therefore estimates.
+Sign-off's static drop analysis of run R6 feeds each net at its 12 M9 pin shapes as ideal supplies. It found 1.05% (7.37 mV) on VDD at ``u_dec_b1`` and 0.99% (6.93 mV) on VSS at ``u_dec_a0``, against the limit of 3%, the same as in run R5. The drop of the chip's own grid up to the M9 pins comes on top. The power check of the same run gives 81.0 mW at TT on the workload run, of which 46.4 mW is in the nine macros. The macros' power is only what the fakeram Liberty views and the sign-off configuration state, and the configuration gives 3.0 mW for each sample memory (``fakeram_256x128``), 3.0 mW for the tap memory (``fakeram7_64x256``) and 1.5 mW for each decision memory (``fakeram7_256x34``). The power and the drop are therefore estimates.
 
 Routing over the block
 ----------------------
 
-The abstract obstructs M1 to M9 over the whole block from x = 2.16 um to the east edge, for the full height, so no chip wire can cross the block on any routing layer. The block's signals route on M2 to M7 and its supply reaches M9. The 2.16 um strip along the west edge is left open in the abstract, and the final layout of run R5 has no routed or supply shape in it. The placement blockages inside the core (the soft strips beside the macro pins) are the block's own and do not appear in the abstract.
+The abstract obstructs M1 to M9 over the whole block from x = 2.16 um to the east edge, for the full height, so no chip wire can cross the block on any routing layer. The block's signals route on M2 to M7 and its supply reaches M9. The 2.16 um strip along the west edge is left open in the abstract, and the final layout of run R6 has no routed or supply shape in it. The placement blockages inside the core (the soft strips beside the macro pins) are the block's own and do not appear in the abstract.
 
 Clock
 -----
 
-``clk`` enters at the south edge and drives a tree of ``BUFx12`` buffers, mostly on M5, with every SRAM clocked from a free-running leaf. The pin load is 10.8 fF in the SS view and 11.3 fF in the FF view of run R5. The tree is balanced to the register and SRAM clock pins, and the port budgets count from the mean arrival at the registers, so the chip should treat that mean as the block's insertion delay.
+``clk`` enters at the south edge and drives a tree of ``BUFx12`` buffers, mostly on M5, with every SRAM clocked from a free-running leaf. The tree stage balances it to within 40 ps at SS on estimated parasitics, and the global-route stage balances it again on the global routes, because the leaf nets route on M2 and M3 with the signals (run R6's record on clock routing). The pin load is 9.48 fF in the SS view and 9.63 fF in the FF view. The port budgets count from the mean arrival at the registers, so the chip should treat that mean as the block's insertion delay.
 
-.. list-table:: Clock insertion delay from the ``clk`` pin, ps, run R5
+.. list-table:: Clock insertion delay from the ``clk`` pin, ps, run R6
    :header-rows: 1
    :widths: 46 18 18 18
 
@@ -108,32 +108,38 @@ Clock
      - TT
      - FF
    * - mean arrival over the register clock pins, final layout, extracted (sign-off)
-     - 383.0
-     - 281.5
-     - 224.2
+     - 406.4
+     - 296.6
+     - 234.1
    * - earliest to latest arrival over register and SRAM clock pins, final layout, extracted (``make clock-skew``)
-     - 356.6 to 441.5
-     - 262.2 to 334.6
-     - 206.9 to 273.0
+     - 382.4 to 430.0
+     - 279.2 to 317.4
+     - 218.7 to 253.7
    * - clock-tree path of the timing model, shortest and longest, rising edge
-     - 320.7 to 421.0
+     - 349.6 to 413.8
      - no view
-     - 192.7 to 267.6
+     - 206.1 to 249.3
    * - mean arrival after the tree, estimated parasitics (tree stage)
-     - 409.6
-     - 298.1
-     - 235.8
+     - 397.0
+     - 288.5
+     - 227.4
+   * - mean arrival after global route, global-route parasitics (global-route stage, SS and FF only)
+     - 447.4
+     - not computed
+     - 255.6
 
-In run R5 the registers on port paths lie within 26.3 ps of the mean at SS, 18.1 ps at TT and 21.0 ps at FF, against sign-off's limit of 50 ps. The spread of 84.9 ps at SS in the second row is over the skew limit and is an open item.
+The spread in the second row is 47.6 ps at SS, 38.2 ps at TT and 34.9 ps at FF, within the skew limit of 80 ps. The global-route estimate of the insertion delay is about 50 ps above the extracted figure at SS, so the chip should take the extracted rows.
+
+In run R6 the registers on port paths lie within 21.8 ps of the mean at SS, 16.3 ps at TT and 16.9 ps at FF, against sign-off's limit of 50 ps.
 
 Port timing
 -----------
 
-The port budgets are those of the block specification, section "Clocks, reset and test" (table "Timing budgets"). Each is an input or output delay counted from the mean clock arrival at the block's registers, with the ``BUFx4`` driver and 10 fF load of that table. In the constraints the mean is represented by the register whose arrival is nearest it at every corner, which in run R5 is ``u_track_a.u_lane0.taps_q[58]``.
+The port budgets are those of the block specification, section "Clocks, reset and test" (table "Timing budgets"). Each is an input or output delay counted from the mean clock arrival at the block's registers, with the ``BUFx4`` driver and 10 fF load of that table. In the constraints the mean is represented by the register whose arrival is nearest it at every corner, which in run R6 is ``u_track_b.g_lane2.u_lane2.magnitude_high[45]`` (``u_track_a.u_lane0.taps_q[58]`` in run R5).
 
 The SS and FF Liberty views give every input a setup and hold arc and every output a clock-to-output table, all counted from the ``clk`` pin with the insertion delay included, together with the clock-tree path of the table above. The views must be timed with the clock propagated. With an ideal clock, OpenSTA subtracts the model's clock-tree path from the setup requirement of the inputs and reports about -262 ps at ``rb_data`` at SS, which is not a real miss.
 
-The views were timed against the budgets in OpenSTA with a top netlist of one ``nilgiri_itic`` instance, the clock propagated, the 30 ps and 8 ps uncertainties, and each budget added to run R5's mean arrival of the corner from the table above (383.0 ps at SS, 224.2 ps at FF). Every port group meets its budget at both corners.
+Run R5's views were timed against the budgets in OpenSTA with a top netlist of one ``nilgiri_itic`` instance, the clock propagated, the 30 ps and 8 ps uncertainties, and each budget added to run R5's mean arrival of the corner (383.0 ps at SS, 224.2 ps at FF, from its sign-off). Every port group met its budget at both corners. This timing of the views was a session outside the project's scripts and was not repeated on run R6's views, whose clock-tree path differs (349.6 to 413.8 ps at SS for the rising edge, against 320.7 to 421.0 ps in R5); the table below is therefore R5's. Sign-off's flat timing of run R6 meets every port budget (see Status).
 
 .. list-table:: Worst slack of the timing model against the port budgets, ps, run R5 views
    :header-rows: 1
@@ -194,9 +200,9 @@ The soft detector must return its frame parser to idle at every rising edge at w
 Scan
 ----
 
-Every flop is a scan flop, in 16 chains from ``scan_in[i]`` to ``scan_out[i]``. The chains are stitched after placement and do not exist in the RTL, where ``scan_out`` is tied low. The flops are cut into 16 groups of equal count from west to east, and chain i takes the i-th group. Each chain runs north through the west half of its group and south through the east half, so it starts and ends at the south edge.
+Every flop is a scan flop, in 16 chains from ``scan_in[i]`` to ``scan_out[i]``. The chains are stitched after placement and do not exist in the RTL, where ``scan_out`` is tied low. The flops are cut into 16 groups of equal count from west to east, and chain i takes the i-th group, so each chain starts and ends at the south edge below its own strip. Once the clock tree is built, each chain is stitched again in a new order: it keeps its flops and its ports, and the flops on one leaf clock net follow one another, with the order inside and between those groups chosen for short wire. The order of the flops in a chain is therefore that of the final netlist, and the test program must take it from there.
 
-.. list-table:: Scan chains of the final netlist, run R5
+.. list-table:: Scan chains of the final netlist, runs R5 and R6
    :header-rows: 1
    :widths: 12 14 30 12 14 30
 
@@ -257,16 +263,23 @@ Every flop is a scan flop, in 16 chains from ``scan_in[i]`` to ``scan_out[i]``. 
 
 The 16 chains hold 14,871 flops. The scan flops store the inverse of their scan input, so a chain of odd length (929) returns its pattern inverted and a chain of even length (930) returns it unchanged.
 
-The chains shift at a period of 10 ns with ``scan_en`` high, and every clock gate passes the clock while ``scan_en`` is high. On the final netlist of run R5, ``make scan-shift-final`` shifted an independent pattern through each chain for 1,924 cycles at 10 ns and found all 16 chains at the lengths above. Sign-off timed the shift mode at +5.49 ns setup at SS and +4.1 ps hold at FF.
+The chains shift at a period of 10 ns with ``scan_en`` high, and every clock gate passes the clock while ``scan_en`` is high. On the final netlist of run R6, ``make scan-shift-final`` shifted an independent pattern through each chain for 1,924 cycles at 10 ns and found all 16 chains at the lengths above (with the check's harness of commit 77515bd, see Open items). Sign-off timed the shift mode at +3,080 ps setup at SS (on a ``scan_en`` path to an SE pin) and +3.0 ps hold at FF.
 
-The settling time of ``scan_en`` across the block is not yet measured. Both modes hold ``scan_en`` constant by case analysis, so no sign-off path covers its transition either.
+``scan_en`` is timed in the shift mode against its port budget (input delay up to 4,000 ps after the mean clock arrival, at the 10 ns shift period). It reaches 14,871 SE pins and the 139 clock gates' test enables through its port buffer, hold buffers and a buffer tree that repair builds, 274 buffers in all. On run R6's final layout at SS, ``make scan-en-report`` gives:
+
+.. code-block:: text
+
+   scan_en: 15010 enable pins, 274 buffers; latest arrival 2761.9 ps after the port at SS, at u_track_a.u_lane1.z_history[81]$_DFF_P_/SE
+   scan_en: worst slew 246.7 ps at SS over 15284 tree pins, at u_track_a.u_lms.total[105]$_DFF_P_/SE
+
+So the scan enable settles within 2.8 ns of its port at SS. The shift constraints give its input 4,000 ps after the mean clock arrival, and sign-off's shift-mode setup slack on its paths is the margin left within the 10 ns shift period. No mode times a change of ``scan_en`` against the 1 ns functional period.
 
 Hand-off views
 --------------
 
 Every view is built from the final database of the finish stage, ``build/final/nilgiri_itic.odb``. The finish stage (``flow/finish.tcl``, ``make final``) writes the GDS and the netlists. The views stage (``flow/views.tcl``, ``make views``) runs one OpenROAD session per corner, selected by ``VIEW_CORNER``, because with several corners loaded the fast view takes the slow clock-to-output. Each session extracts the layout with the platform's one rule set and writes its SPEF and Liberty view, and the SS session also writes the abstract and the SDC.
 
-.. list-table:: Views of run R5
+.. list-table:: Views of run R6
    :header-rows: 1
    :widths: 16 22 31 31
 
@@ -277,15 +290,15 @@ Every view is built from the final database of the finish stage, ``build/final/n
    * - GDS
      - ``final/nilgiri_itic.gds``
      - finish stage, KLayout streaming the finish stage's DEF with the cell layouts. The SRAMs stay empty cells.
-     - sign-off ``drc`` (258 rules on 94 of the die's 468 windows, with the markers of 17 rules that stock blocks also break not judged) and ``lvs`` (wires and cells against the database, metal traced to the cell pins, no device extraction because ASAP7 has no LVS deck)
+     - sign-off ``drc`` (258 rules on 94 of the die's 468 windows, with the 45,838 markers of 17 rules that stock blocks also break not judged) and ``lvs`` (wires and cells against the database, metal traced to the cell pins, no device extraction because ASAP7 has no LVS deck)
    * - abstract LEF
      - ``views/nilgiri_itic.lef``
      - views stage, SS session, ``write_abstract_lef -bloat_occupied_layers``
-     - not read by sign-off. Its 234 pin shapes were compared with the final database for these notes and agree.
+     - not read by sign-off. It has 234 pins, as the design has ports; its pin shapes were compared with the final database only on run R5's views, where they agreed.
    * - SS Liberty
      - ``views/nilgiri_itic_ss.lib``
      - views stage, SS session, ``write_timing_model`` on the session's own extraction, from a copy of the functional constraints without ``set_driving_cell``
-     - not read by sign-off. Timed against the port budgets for these notes (see Port timing).
+     - not read by sign-off. Run R5's views were timed against the port budgets outside the project's scripts (see Port timing); run R6's were not.
    * - FF Liberty
      - ``views/nilgiri_itic_ff.lib``
      - views stage, FF session, as the SS view
@@ -299,26 +312,24 @@ Every view is built from the final database of the finish stage, ``build/final/n
      - views stage, one extraction per session. The two files differ only in their date line.
      - not read by sign-off or the project's checks, which extract their own
    * - SDC, functional mode
-     - ``views/nilgiri_itic.sdc``
-     - views stage, SS session, ``write_sdc`` after the functional constraints are read again on the final layout, with the budgets resolved against ``u_track_a.u_lane0.taps_q[58]`` and the source latency unset
+     - ``views/nilgiri_itic.func.sdc``
+     - views stage, SS session, ``write_sdc`` after the functional constraints are read again on the final layout, with the budgets resolved against ``u_track_b.g_lane2.u_lane2.magnitude_high[45]`` and the source latency unset
      - not read by sign-off, whose ``sdc`` and ``constrained`` checks read the committed functional constraints
    * - SDC, shift mode
-     - not written
-     - none
-     - none
+     - ``views/nilgiri_itic.shift.sdc``
+     - views stage, a session of its own with the SS libraries and extraction, ``write_sdc`` after the shift constraints are read on the final layout, with the budgets resolved as in the functional SDC
+     - not read by sign-off, whose checks read the committed shift constraints
 
-The shift mode has no hand-off SDC. Its constraints exist only as the committed ``constraints/nilgiri_itic.shift.sdc``, which resolves its budgets at run time through the sign-off command's ``sdc.tcl``. No TT Liberty view is written.
+The shift constraints leave ``scan_en`` free and time it against its port budget at the 10 ns shift period, so the shift SDC carries its input delay. No TT Liberty view is written.
 
-The fakeram views are typical only. No port arc of the Liberty views passes through an SRAM, since every input meets a register and every output comes from one. The internal slack behind the arcs (+10.4 ps setup and +4.1 ps hold at run R5's sign-off), the SRAMs' minimum-period checks, the power and the IR drop all rest on the typical-only views and are estimates. The GDS carries no SRAM layout, so the chip's GDS must supply the macros' own.
+The fakeram views are typical only. No port arc of the Liberty views passes through an SRAM, since every input meets a register and every output comes from one. The internal slack behind the arcs (+19.6 ps setup and +3.0 ps hold at run R6's sign-off), the SRAMs' minimum-period checks, the power and the IR drop all rest on the typical-only views and are estimates. The GDS carries no SRAM layout, so the chip's GDS must supply the macros' own.
 
 Open items
 ----------
 
-- Clock-pin slew (``nilgiri_itic:clocks:slew/*`` in ``signoff/pending``). In run R5, four of 14,871 register clock pins are over the 60 ps limit at TT, worst 68.5 ps at ``u_track_a.u_lane0.magnitude_high[37]``, all on one detoured leaf net of track A's lane 0.
-- Clock skew (``clock_skew`` in ``signoff/pending``). In run R5 the spread is 84.9 ps at SS on the final layout against 80 ps, from routed tree nets with 99 to 123 ps of slew.
-- Both rows need the tree and both routes again, after which every figure above that depends on the clock must be taken from the new run.
-- The abstract, the Liberty views, the SPEF and the hand-off SDC are not checked by sign-off.
-- The shift mode has no hand-off SDC, and there is no TT Liberty view.
-- The 34 ps (run R5) by which the model's setup slack at ``rb_ready`` exceeds the flat figure is not traced.
-- The settling time of ``scan_en`` is not yet measured.
+- The closing run. Run R6's ``make signoff`` ended in SIGNOFF FAIL only because ``signoff/pending`` still held the rows of run R5's clock-pin slew and shift-mode hold misses, under which nothing failed; sign-off requires such rows to be removed. They were removed after the run (commit 10e620a). A ``make signoff`` from a clean checkout with that change has not run yet.
+- The scan shift check and the four-state reset check failed inside run R6's ``make signoff`` because their harness did not build with the macro models' access counters, which the bench gained in commit 29632d5. The harness was mended in commit 77515bd, and both checks, with the rest of the project's checks and their failing cases, were run again on R6's databases and pass; a ``make signoff`` of a commit with the mended harness has not yet run.
+- The abstract, the Liberty views, the SPEF and the hand-off SDCs are not checked by sign-off, and run R6's Liberty views were not timed against the port budgets.
+- There is no TT Liberty view.
+- The 34 ps (run R5) by which the model's setup slack at ``rb_ready`` exceeded the flat figure is not traced.
 - The Liberty views carry no maximum capacitance or transition on their pins.

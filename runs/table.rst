@@ -135,7 +135,7 @@ Placed timing is at SS with ideal clocks, 5% derates and 30 ps of setup uncertai
      - 0.0
      - +3.0 ps (sign-off, worst corner)
      - none
-     - 0 router markers; sign-off drc, lvs, routing pass; slack and clocks fail only on stale pending rows
+     - 0 router markers; sign-off drc, lvs, routing pass; slack and clocks fail only on stale pending rows; the same layout signs off (R6b: SIGNOFF PASS, 28 checks, at 10e620a)
      - 41,673
      - R6_make_signoff, R6_clock_routing, R6_chain_order
    * - C1, C2, C3

@@ -4,70 +4,101 @@ Nilgiri-ITIC is the inter-track interference canceller and retry detector of a h
 
 ![routed layout](runs/layout_routed.png)
 
-The routed and filled design of run R5 (one `make signoff` from a fresh clone of commit 3df1fd5, RTL a033aa2), made by `scripts/layout_png.py` from the finish stage's DEF. The sample memories stand in the north corners, the four decision memories on the centre line with a 2.16 um gap between the pairs, and the tap memory at the south edge.
-
-![placed layout](runs/layout_placed.png)
-
-The placed design of run P3 (commit e4978c5): track A's sample memories in the north-west corner, track B's in the north-east, the four decision memories on the centre line and the tap memory at the south edge. The core is 249.7 um by 166.3 um.
+The routed and filled design of run R6 (one `make signoff` from a fresh clone of commit a8110ef, RTL a033aa2), drawn by `scripts/layout_png.py` from the finish stage's DEF. The sample memories stand in the north corners, the four decision memories on the centre line, and the tap memory at the south edge. The die is 254.880 x 170.640 um.
 
 ## Status
 
-The design is not signed off. The RTL is frozen at commit a033aa2 (see the specification, section "RTL freeze").
+Run R6 (record runs/R6_make_signoff.rst) is one `make signoff` from a fresh clone of commit a8110ef with an empty build folder, at the Makefile's pinned thread counts. Its layout meets every target: sign-off passed 26 checks, and in `slack` and `clocks` every item of the design passed (setup +19.6 ps, hold +3.0 ps, clock-pin slew 42.9 ps at TT), while each of those two checks failed one item: the pending row of run R5's miss under which nothing failed any more, which sign-off requires to be removed. Its verdict was therefore SIGNOFF FAIL, on the rows alone. The project's clock skew check gave 47.6, 38.2 and 34.9 ps at SS, TT and FF. The scan shift and four-state reset checks could not build inside the run, because their harness lacked the macro models' access counters that the bench had gained; the harness was mended (commit 77515bd), and every project check and failing case then passed on R6's databases.
 
-Run R5 (record runs/R5_make_signoff.rst) is one `make signoff` from a fresh clone with an empty build folder, at the Makefile's pinned thread counts: every stage from synthesis to GDS and the hand-off views, the full `signoff run --record` in both modes at SS, TT and FF, and the project's own checks with their failing cases. It took 5 hours 39 minutes. Sign-off passed 27 checks, among them lvs, drc, routing, electrical, slack (setup +10.4 ps, hold +4.1 ps at the worst corner and mode), gatesim, equiv, rtl, bench, coverage and mutants, and failed one:
+With the three rows removed (commit 10e620a), the full `signoff run --record` on R6's layout gave SIGNOFF PASS, 28 checks passed (run R6b, record runs/R6_make_signoff.rst, section "Sign-off again with the rows removed"). A `make signoff` from a clean checkout of a commit with both mends has not run yet, so the block is not yet signed off by the closing run that the project requires; that run is also the release run.
 
-- `clocks`: 4 of 14,871 register clock pins are over the 60 ps clock slew limit at TT, worst 68.5 ps at `u_track_a.u_lane0.magnitude_high[37]/CLK`. All four are on one leaf net behind a clock gate of track A's lane 0, whose route to them detours about 75 um, mostly on M3. The driver's own slew is 17.8 ps, so the ECO's threshold swaps cannot repair it; the tree or the clock routing must change, and the tree and both routes run again. The row is in `signoff/pending`.
-- The project's clock skew check (`make clock-skew`) measures 84.9 ps at SS on the final layout, against 80 ps (72.4 ps at TT and 66.1 ps at FF pass); after the tree it was 40.4 ps. Several routed tree nets have 99 to 123 ps of slew at SS, which points to the same clock routing, though each net's route is not yet traced. The row is in `signoff/pending`. The other own checks (scan shift on the placed and final netlists, the four-state reset check, Vt share, utilization, routed path-group slack, outline and pins) pass.
+## Targets
 
-Since record runs/S2_scan_enable.rst, the shift mode times `scan_en` against its port budget instead of holding it high. Sign-off's `slack` on R5's layout then fails hold in `shift` at SS, TT and FF (worst -24.6 ps at TT, at the SE pin that hangs on the scan enable's port buffer, and up to -2.1 ps at two SE pins on the next buffer), because the flow's repair sessions false-path `scan_en` for hold as well. The row is in `signoff/pending`. The scan enable reaches its last load 2.63 ns after the port at SS, through the port buffer and a chain of 22 more, with +3.2 ns of setup slack.
-
-The ECO stage of R5 made two threshold swaps: one for hold (-3.3 to +4.1 ps) and one for slew, which took the hold buffer `hold4678` from 336 to 272 ps and cleared the last electrical miss of run R4. Runs R1 to R4 and their records in `runs/` show how the flow reached this point.
+Every figure is from run R6 (commit a8110ef, RTL a033aa2) unless the row names another run. R6's record is runs/R6_make_signoff.rst; the sign-off figures are in runs/signoff.csv.
 
 | target | limit | measured | run, commit |
 |---|---|---|---|
-| window cycles (bench `workload`) | at most 14,100 | 13,709 | bench, a033aa2 |
+| full `signoff run` | SIGNOFF PASS | R6's `make signoff`: SIGNOFF FAIL, only on the two stale pending rows (26 checks pass; every design item of `slack` and `clocks` passes). On R6's layout with the rows removed: SIGNOFF PASS, 28 passed (R6b, 10e620a) | R6, a8110ef |
+| window cycles (bench `workload`) | at most 14,100 | 13,709 | R6 sign-off `bench`, a8110ef |
+| die area (goal of the locked limits) | at most 43,493 um2 | 43,492.7 um2 (die 254.880 x 170.640 um, core 250.560 x 166.320 um) | R6, a8110ef |
+| setup slack, sign-off, SS, TT and FF, both modes | at least 0 | +19.6 ps at SS (`func`), +131.7 at TT, +173.0 at FF; `shift` +3,080 ps at SS | R6, a8110ef |
+| hold slack, sign-off, SS, TT and FF, both modes | at least 0 | +3.0 ps at FF, +8.0 at TT, +10.5 at SS, the same in both modes, after one threshold swap in the ECO (+2.1 ps before) | R6, a8110ef |
+| `scan_en` in `shift`, sign-off | setup and hold at least 0 | setup +3,080 ps at SS (to an SE pin), hold within the mode's +3.0 ps; latest arrival 2,761.9 ps after the port and worst slew 246.7 ps at SS (`make scan-en-report`, at commit 34a4deb) | R6, a8110ef |
+| clock skew over register and SRAM clock pins, final layout (`make clock-skew`, extracted) | at most 80 ps at SS, TT and FF | 47.6, 38.2 and 34.9 ps (40.0, 42.6 and 44.8 ps after the tree) | R6, a8110ef |
+| clock-pin slew at TT (sign-off `clocks`) | at most 60 ps | 42.9 ps at `u_track_b.g_merge[0].upper[50]/CLK`, no pin over 60 (40.2 ps after the tree) | R6, a8110ef |
+| routed setup slack of `enable` and `taps` at SS (`make group-slack`, extracted) | positive | +45.3 ps and +705.1 ps | R6, a8110ef |
+| setup and hold after global route | at least 0 | setup +20.2 ps at SS, hold +9.9 ps at FF | R6, a8110ef |
+| placed setup slack at SS, all groups | at least -50 ps | +55.7 ps, TNS 0 (`enable` +139.3, `taps` +681.0) | R6, a8110ef |
+| slew and capacitance (sign-off `electrical`) | within the limits | pass, 13 of 13 items, with no slew swap in the ECO | R6, a8110ef |
+| global-route overflow | none | none | R6, a8110ef |
+| detailed-route markers | none | 0, in 2 h 26 min on 14 threads (37.0 GB peak) | R6, a8110ef |
+| lvs, drc, routing, IR drop, power | pass | pass; 619,992 um of wire, 1,074,685 vias; 81.0 mW (46.4 mW in the macros); IR drop 1.05% on VDD and 0.99% on VSS | R6, a8110ef |
+| scan shift through the final netlist | 16 chains | 16 chains of 929 to 930 flops, 14,871 flops (`make scan-shift-final`) | R6 databases, checks at 77515bd |
+| four-state reset check | no unknown control output | pass (`make xcheck`) | checks at 77515bd |
+| SLVT share | at most 28% | 11.09% of 100,800 cells (`make vt-share`) | R6, a8110ef |
+| cells | about 50,000 placed (requirements' estimate), 100,000 (locked limits) | 97,739 at synthesis, 100,800 on the final layout | R6, a8110ef |
+| hold buffers | none set | 4,855 at the tree and 578 at global route (R5: 9,956 and 1,048) | R6, a8110ef |
+| starting utilization | 54% | 54.18% | R6, a8110ef |
+| outline | 3:2, north edge long | core 250.560 x 166.320 um (1.5065:1) | R6, a8110ef |
+| bench, coverage, mutants | pass; 90% of lines and branches; 85% and 70% of mutants | pass; 99.8% of lines, 99.1% of branches; 28 of 30 and 19 of 20 mutants caught, one proved equivalent, 3 survivors listed in the verification plan | R6, a8110ef |
 | window cycles at `LANES` = 2 (project simulation) | none (2 lanes miss the target) | 19,341 | `make sim-lanes2`, a033aa2 |
-| placed setup slack at SS, all groups | at least -50 ps | +55.7 ps, TNS 0 (`enable` +139.3, `taps` +681.0) | R5, 3df1fd5 |
-| clock skew over register and SRAM clock pins | at most 80 ps at SS, TT, FF | 40.4, 44.2, 47.6 ps after the tree; 84.9 (open), 72.4, 66.1 ps on the final layout (`make clock-skew`, extracted) | R5, 3df1fd5 |
-| clock pin slew at TT | at most 60 ps | 40.2 ps after the tree; 68.5 ps on 4 of 14,871 pins at sign-off (open, see above) | R5, 3df1fd5 |
-| setup and hold slack after global route | at least 0 | setup +20.3 ps at SS, hold +9.0 ps at FF, shift paths included | R5, 3df1fd5 |
-| setup slack, sign-off, SS, TT and FF, both modes | at least 0 | +10.4 ps | R5, 3df1fd5 |
-| hold slack, sign-off, SS, TT and FF, both modes | at least 0 | +4.1 ps after one threshold swap (-3.3 ps before the ECO) | R5, 3df1fd5 |
-| hold slack of `scan_en` in `shift`, sign-off | at least 0 | -23.2, -24.6, -20.8 ps at SS, TT, FF (open, see above) | R5 layout, S2 constraints |
-| setup slack of `scan_en` in `shift`, sign-off | at least 0 | +3,219 ps at SS | R5 layout, S2 constraints |
-| slew, capacitance, sign-off (`electrical`) | at most 0.32 ns | pass, 13 of 13, after one slew swap (`hold4678/Y` 336 to 272 ps) | R5, 3df1fd5 |
-| global-route overflow | none | none, 20.3% of M2 to M7 used | R5, 3df1fd5 |
-| detailed-route markers | none | 0, 2 h 31 min on 14 threads, 37.2 GB peak | R5, 3df1fd5 |
-| routed setup slack of `enable` and `taps` at SS | positive | +56.2 ps and +681.0 ps (`make group-slack`, extracted) | R5, 3df1fd5 |
-| scan shift through the final netlist | 16 chains | 16 chains of 929 to 930 flops, 14,871 flops (`make scan-shift-final`) | R5, 3df1fd5 |
-| four-state reset check | no unknown control output | pass (`make xcheck`) | R5, 3df1fd5 |
-| SLVT share | at most 28% | 10.45% of 106,320 cells (`make vt-share`) | R5, 3df1fd5 |
-| cells at synthesis | about 50,000 (requirements), 100,000 planned (locked limits) | 97,739 | P4, a033aa2; same in R5 |
-| starting utilization | 54% | 54.18% | P4, a033aa2 |
-| outline | 3:2, north edge long | core 250.560 x 166.320 um (41,673 um2), die 254.880 x 170.640 um (43,493 um2) | P4, a033aa2 |
-| full `signoff run` | SIGNOFF PASS | SIGNOFF FAIL: 27 checks pass, `clocks` fails on 4 clock pins (listed in `signoff/pending`) | R5, 3df1fd5 |
-| lvs, drc, routing, IR drop, power | pass | pass; 628,246 um of wire, 81.3 mW | R5, 3df1fd5 |
-| bench (9 runs), coverage, mutants | pass; 90% of lines and branches; 85% and 70% of mutants | pass; 99.8% of lines, 99.1% of branches; 28 of 30 and 18 of 20 mutants caught, 4 survivors listed in the verification plan | R5, 3df1fd5 |
+| `make ci` time | about 20 minutes | 21 min 13 s from a fresh clone (run C3) | C3, a8110ef |
 
-The block is one flat level, so its sign-off timing is already flat, and no hierarchical timing applies.
+The requirements estimate about 50,000 placed cells. `LANES` = 3 is fixed by the throughput target, and the netlist has 97,739 cells at synthesis; the block specification, section "Planned size", gives the breakdown by unit. Run R6's final layout has 100,800 cells, taps, fill and macros aside, of which 5,433 are hold buffers. The block is one flat level, so its sign-off timing is already flat, and no hierarchical timing applies.
+
+## Closed and open
+
+Closed in run R6:
+
+- Clock routing. The tree's leaf clusters are bounded, clock pins over 60 ps at SS after global routing get a leaf buffer of their own, and the tree is balanced again on the global routes (record runs/R6_clock_routing.rst). Skew on the final layout fell from 84.9 to 47.6 ps at SS, and the worst clock-pin slew at TT from 68.5 to 42.9 ps.
+- Hold buffers on the scan chains. The chains are stitched again by leaf clock net after the tree (record runs/R6_chain_order.rst): hold buffers fell from 11,004 to 5,433 and the final cells from 106,320 to 100,800.
+- Scan-enable timing. The shift mode times `scan_en` against its port budget (record runs/S2_scan_enable.rst), and hold repair now covers its SE pins: shift-mode hold is +3.0 ps at FF, against -24.6 ps on R5's layout.
+- CI time: 21 minutes (run C3), from 65 minutes in P3 (record runs/C1_ci_split.rst).
+
+Open:
+
+- The closing run: one `make signoff` from a clean checkout of a commit with the mended check harness and without the stale rows, and the release 1.0 after it.
+- The mutant survivors `lane_select` (proved unable to change an output by `make formal`), `gradient_on` and `done_a_seen`, with their reasons in the verification plan.
+- Run R6's Liberty views were not timed against the port budgets; the integration notes give run R5's figures for that. The views carry no maximum capacitance or transition, and there is no TT view.
+- CI takes about a minute over the requirements' aim of 20 minutes.
+
+## Sustained load
+
+The three `stalls` runs of the bench (`+test=stalls`, seeds 1, 2 and 3, at `LANES` = 3 and 2) are the sustained-load test: random input gaps (a quarter of the beats follow a single-cycle gap, and some gaps last up to 400 cycles) and output stalls (single cycles, short bursts and holds of up to 800 cycles), random data on `rb_data` between beats, and three windows of which the first two are back to back. Each run prints its figures as `FIGURE` lines and fails if a sample beat is lost or repeated. At `LANES` = 3 each seed passes 3 windows with 3,193 input and 3,190 output beats and 3,168 sample beats in and out, with input gaps on 22.1 to 24.7% of the cycles (806 to 827 single-cycle gaps), output holds on 28.4 to 45.3% of the output cycles (18 to 23 single-cycle holds), and no sample beat lost or repeated. The verification plan, section "Sustained load", gives every figure at both lane counts. Sign-off's `gatesim` runs the same three runs on the synthesised and the final netlist.
+
+## Hand-off views
+
+`make views` builds every stage that is not up to date and then the views, all under `build/`; from a clean checkout that is about 4.5 hours on this machine.
+
+| view | file under `build/` |
+|---|---|
+| GDS (the SRAMs as empty cells) | `final/nilgiri_itic.gds` |
+| abstract LEF | `views/nilgiri_itic.lef` |
+| Liberty timing views at SS and FF, one session a corner | `views/nilgiri_itic_ss.lib`, `views/nilgiri_itic_ff.lib` |
+| routed Verilog netlist, without and with supply pins and physical cells | `final/nilgiri_itic.v`, `final/nilgiri_itic.pwr.v` |
+| SPEF at SS and FF | `views/nilgiri_itic.ss.spef`, `views/nilgiri_itic.ff.spef` |
+| SDC of the `func` and `shift` modes, budgets resolved on the final layout | `views/nilgiri_itic.func.sdc`, `views/nilgiri_itic.shift.sdc` |
+
+The integration notes (doc/integration.rst) give the pins, supply straps and IR drop, clock insertion delay, port timing, scan chains and scan-enable settling, how each view is made and what it was checked against, and which figures rest on the typical-only SRAM views.
 
 ## Layout of the repository
 
 | folder | contents |
 |---|---|
-| `doc/` | specification, interface, design review, verification plan |
+| `doc/` | specification, interface, integration notes, design review, verification plan, project checks |
 | `rtl/` | the Verilog, one module per file |
 | `model/` | the Python reference model and the generator of `tests/cases/` |
 | `tb/` | the self-checking testbench and the behavioural models of the macros and the clock-gate cell |
+| `formal/` | the `lane_select` proof |
 | `constraints/` | one SDC per mode, `func` and `shift` |
 | `flow/` | Yosys and OpenROAD scripts, one per stage |
-| `scripts/` | the project's own checks |
+| `scripts/` | the project's own checks and reports |
 | `signoff/` | sign-off configuration, locked limits and open items |
 | `runs/` | the run table and the records of runs that decided something |
 
 ## Tools
 
-The project needs the `signoff` command installed on the build machine; it is the project's sign-off, and only its `SIGNOFF PASS` verdict signs the design off. It also needs Yosys (with `read_slang`), OpenROAD, Verilator 5, Icarus Verilog, KLayout, and OpenROAD-flow-scripts' ASAP7 platform under `$FLOW_HOME`. Python 3 with NumPy is needed only to regenerate the test cases.
+The project needs the `signoff` command installed on the build machine: it is the project's sign-off, and only its `SIGNOFF PASS` verdict signs the design off. It also needs Yosys (with `read_slang`), OpenROAD, Verilator 5, Icarus Verilog, SymbiYosys with Yices, KLayout, and OpenROAD-flow-scripts' ASAP7 platform under `$FLOW_HOME`. Python 3 with NumPy is needed only to regenerate the test cases.
 
 ## Commands
 
@@ -81,9 +112,12 @@ The project needs the `signoff` command installed on the build machine; it is th
 | `make cts`, `make route`, `make eco`, `make final` | one stage and those before it; each stage saves its database under `build/` and reruns only when the content of its inputs changes |
 | `make signoff` | every stage to GDS and the views, the full `signoff` run with `--record`, then the project's own checks and their failing cases |
 | `make checks`, `make checks-bad` | the project's own checks (scan shift, four-state reset check, skew, Vt share, utilization, outline, routed path-group slack) and their failing cases |
+| `make scan-en-report` | the scan enable's latest arrival and worst slew at SS in `shift` on the final layout, after `make views` (a report, without a verdict) |
 
 Runs are pinned to `THREADS` (default 8), and detailed routing to `DROUTE_THREADS` (default 14).
 
 The timing ECO's `ECO_REPAIR` is `vt` by default (hold repair by threshold swaps, which keep the routed wires); `0` passes the routed database through, and `1` repairs with buffers and sizing and routes the changed nets again, which failed on run R2 and is kept only for study.
 
-CI runs `.ci/run`, which installs the Debian packages it needs, checks for the EDA tools and the ASAP7 platform, and runs `make ci` as two jobs of two threads each. Synthesis, floorplan and power grid are the release stages. The CI placement (`flow/place_ci.tcl`) is the release placement with global placement neither timing-driven nor routability-driven, and it is written to `build/place_ci`, which no later stage reads. Its slack is therefore not the release figure (-14.1 ps at SS against R5's +55.7 ps), and CI judges no placed slack. Run C2 (commit 06a07ec, from a fresh clone with an empty build folder and home) took 21 minutes: 15 minutes of function checks beside 15 minutes of synthesis, floorplan, power grid and placement, then 6 minutes of early sign-off beside the floorplan checks. Run P3, with the release placement and the parts one after another, took 65 minutes.
+## CI
+
+CI runs `.ci/run`, which installs the Debian packages it needs, checks for the EDA tools and the ASAP7 platform, and runs `make ci` as two jobs of two threads each. Synthesis, floorplan and power grid are the release stages. The CI placement (`flow/place_ci.tcl`) is the release placement with global placement neither timing-driven nor routability-driven, and it is written to `build/place_ci`, which no later stage reads. Its slack is therefore not the release figure (-14.1 ps at SS against the release placement's +55.7 ps), and CI judges no placed slack. Run C3 (commit a8110ef, from a fresh clone with an empty build folder and home) took 21 minutes 13 seconds, about a minute over the requirements' aim of 20; run P3, with the release placement and the parts one after another, took 65 minutes. CI does not run the tree, routing, the full sign-off or the project's checks on the final layout: those run in `make signoff`, about five and a half hours.
