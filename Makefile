@@ -173,13 +173,16 @@ signoff-early: $(PLACED_DB)
 
 # full sign-off
 # Builds every stage to GDS and the hand-off views, runs the whole sign-off with its figures recorded in
-# runs/signoff.csv, then the project's own checks on the final database and each check's failing case. Every part
-# runs, and the target fails if any part failed. The verdict is the last line of $(BUILD)/signoff.log.
+# runs/signoff.csv, and beside it the project's own checks on the final database and each check's failing case (two
+# threads, log in $(BUILD)/checks.log). Every part runs, and the target fails if any part failed. The verdict is the
+# last line of $(BUILD)/signoff.log.
 signoff:
 	$(MAKE) backend views
 	@status=0; \
+	$(MAKE) -k checks checks-bad > $(BUILD)/checks.log 2>&1 & checks=$$!; \
 	$(SIGNOFF) --record --out $(BUILD)/signoff/full 2>&1 | tee $(BUILD)/signoff.log || status=1; \
-	$(MAKE) -k checks checks-bad || status=1; \
+	wait $$checks || status=1; \
+	cat $(BUILD)/checks.log; \
 	tail -n 1 $(BUILD)/signoff.log; \
 	exit $$status
 
