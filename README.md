@@ -110,7 +110,7 @@ The project needs the `signoff` command installed on the build machine: it is th
 | `make place` | synthesis, floorplan, power grid, placement with scan |
 | `make backend`, `make views` | clock tree, global and detailed route, the timing ECO on the routed database, finish (fill, GDS, netlist), and the hand-off views |
 | `make cts`, `make route`, `make eco`, `make final` | one stage and those before it; each stage saves its database under `build/` and reruns only when the content of its inputs changes |
-| `make signoff` | every stage to GDS and the views, the full `signoff` run with `--record`, then the project's own checks and their failing cases |
+| `make signoff` | every stage to GDS and the views, then the full `signoff` run with `--record` and, beside it, the project's own checks and their failing cases |
 | `make checks`, `make checks-bad` | the project's own checks (scan shift, four-state reset check, skew, Vt share, utilization, outline, routed path-group slack) and their failing cases |
 | `make scan-en-report` | the scan enable's latest arrival and worst slew at SS in `shift` on the final layout, after `make views` (a report, without a verdict) |
 
