@@ -10,20 +10,24 @@ SKEW_DB ?= $(FINAL_DB)
 GROUP_DB ?= $(FINAL_DB)
 VT_DB ?= $(FINAL_DB)
 SPEF ?=
+VIEWS_DIR ?= $(BUILD)/views
 
 .PHONY: checks checks-bad scan-shift scan-shift-final scan-shift-bad xcheck xcheck-bad clock-skew clock-skew-bad \
-  vt-share vt-share-bad utilization utilization-bad group-slack group-slack-bad outline outline-bad
+  vt-share vt-share-bad utilization utilization-bad group-slack group-slack-bad outline outline-bad \
+  view-budgets view-budgets-bad
 
 checks: scan-shift scan-shift-final xcheck clock-skew vt-share utilization group-slack outline
 
 checks-bad: scan-shift-bad xcheck-bad clock-skew-bad vt-share-bad utilization-bad group-slack-bad outline-bad
 
-# openroad check: name, environment, script
-# The log is kept and only the verdict lines are shown. A run without a PASS line for the check fails.
+# openroad check: name, environment, script, optional sed range of the log to show
+# The log is kept and only its verdict lines, and the given range, are shown. A run without a PASS line for the check
+# fails.
 define openroad_check
 	@mkdir -p $(CHECKS)
 	@command -v openroad >/dev/null || { echo "FAIL $(1): openroad is not installed"; exit 1; }
 	@$(2) $(CHECK_OPENROAD) $(3) > $(CHECKS)/$(1).log 2>&1; status=$$?; \
+	  $(if $(4),sed -n '$(4)p' $(CHECKS)/$(1).log;) \
 	  grep -E '^(PASS|FAIL)' $(CHECKS)/$(1).log || echo "FAIL $(1): no verdict, see $(CHECKS)/$(1).log"; \
 	  [ $$status -eq 0 ] && grep -q '^PASS $(1):' $(CHECKS)/$(1).log
 endef
@@ -189,3 +193,39 @@ scan-en-report:
 	  $(CHECK_OPENROAD) scripts/scan_en_report.tcl > $(CHECKS)/scan_en_report.log 2>&1 \
 	  || { grep -E '^(ERROR|Error)' $(CHECKS)/scan_en_report.log; exit 1; }
 	grep '^scan_en:' $(CHECKS)/scan_en_report.log
+
+# port budgets of the timing views
+# Each corner takes two sessions, openroad for the mean clock arrival on the flat layout and sta for the view, so the
+# check needs make views first.
+VIEW_BUDGETS_ENV = BUILD=$(BUILD) DATABASE=$(FINAL_DB) THREADS=$(CHECK_THREADS)
+COMMA := ,
+
+VIEW_BUDGETS_TABLE = /^group /$(COMMA)/^mean /
+
+view-budgets:
+	$(call openroad_check,view_budgets,$(VIEW_BUDGETS_ENV) VIEWS=$(VIEWS_DIR) OUT=$(CHECKS)/view_budgets,scripts/view_budgets.tcl,$(VIEW_BUDGETS_TABLE))
+
+# A copy of the SS view has the clock-to-output arcs of rb_ready 1 ns slower.
+view-budgets-bad:
+	rm -rf $(CHECKS)/bad/view_budgets
+	mkdir -p $(CHECKS)/bad/view_budgets/views
+	for file in nilgiri_itic_ff.lib nilgiri_itic.ss.spef nilgiri_itic.ff.spef; do \
+	  ln -s $(abspath $(VIEWS_DIR))/$$file $(CHECKS)/bad/view_budgets/views/$$file; \
+	done
+	awk '/^ *pin\(/ { inside = /pin\("rb_ready"\)/ } \
+	  inside && /cell_(rise|fall)\(/ { arc = 1 } \
+	  arc && /values\(/ { \
+	    rest = $$0; line = ""; \
+	    while (match(rest, /[0-9]+\.[0-9]+/)) { \
+	      line = line substr(rest, 1, RSTART - 1) sprintf("%.5f", substr(rest, RSTART, RLENGTH) + 1000); \
+	      rest = substr(rest, RSTART + RLENGTH); \
+	    } \
+	    $$0 = line rest; arc = 0; edited++ \
+	  } \
+	  { print } \
+	  END { exit edited != 2 }' $(VIEWS_DIR)/nilgiri_itic_ss.lib > $(CHECKS)/bad/view_budgets/views/nilgiri_itic_ss.lib
+	! $(VIEW_BUDGETS_ENV) VIEWS=$(CHECKS)/bad/view_budgets/views OUT=$(CHECKS)/bad/view_budgets/out \
+	  $(CHECK_OPENROAD) scripts/view_budgets.tcl > $(CHECKS)/bad/view_budgets.log 2>&1
+	sed -n '$(VIEW_BUDGETS_TABLE)p' $(CHECKS)/bad/view_budgets.log
+	grep -E '^(PASS|FAIL)' $(CHECKS)/bad/view_budgets.log
+	$(call expect_failure,$(CHECKS)/bad/view_budgets.log,"view_budgets ss rb_ready: setup slack -[0-9.]+ ps")
