@@ -179,3 +179,12 @@ Scan-enable report
 ------------------
 
 ``make scan-en-report`` (``scripts/scan_en_report.tcl``) is a measurement without a verdict. On the final layout, with the views stage's SS extraction and the shift constraints, it follows ``scan_en`` from its port through buffers and hold buffers to every SE pin and clock-gate test enable, and prints the latest arrival after the port and the worst slew over the tree's pins at SS. Sign-off's slack check times these paths in the shift mode. The report stops with an error when an input is missing or a pin has no arrival, as it did when it was run without a database.
+
+Port budgets of the timing views
+--------------------------------
+
+``make view-budgets`` (``scripts/view_budgets.tcl``) checks the SS and FF Liberty views of ``make views`` against the port budgets of the block specification, section "Clocks, reset and test". It is not part of ``make checks``, because it needs the views, and ``make view-budgets-bad`` is its failing case.
+
+Each corner takes two sessions. The first reads the final database with that corner's libraries, the functional constraints and the views stage's SPEF, and takes the mean clock arrival over the registers from the constraints' own procedure. The second loads only the view of the corner and the library of the port driver, builds a top of one ``nilgiri_itic`` instance with the clock propagated, the 30 ps and 8 ps uncertainties, the ``BUFx4`` driver on every input and 10 fF on every output, and counts each budget from that mean. It prints the worst setup and hold slack of each port group at both corners and fails when a group misses its budget, when a port of a group has no timed path, or when a figure cannot be read.
+
+The views carry no derate, because ``write_timing_model`` sets the constraints' derates aside, and none is added here. The flat sign-off counts an output budget from the reference register's late, derated arrival for setup and from its early arrival for hold, and applies 5% to every arc, so the two analyses differ by a few picoseconds in either direction. The bad input is a copy of the SS view in which the clock-to-output arcs of ``rb_ready`` are 1 ns slower, and the check must fail at that port.
