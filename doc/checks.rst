@@ -187,4 +187,4 @@ Port budgets of the timing views
 
 Each corner takes two sessions. The first reads the final database with that corner's libraries, the functional constraints and the views stage's SPEF, and takes the mean clock arrival over the registers from the constraints' own procedure. The second loads only the view of the corner and the library of the port driver, builds a top of one ``nilgiri_itic`` instance with the clock propagated, the 30 ps and 8 ps uncertainties, the ``BUFx4`` driver on every input and 10 fF on every output, and counts each budget from that mean. It prints the worst setup and hold slack of each port group at both corners and fails when a group misses its budget, when a port of a group has no timed path, or when a figure cannot be read.
 
-The views carry no derate, because ``write_timing_model`` sets the constraints' derates aside, and none is added here. The flat sign-off counts an output budget from the reference register's late, derated arrival for setup and from its early arrival for hold, and applies 5% to every arc, so the two analyses differ by a few picoseconds in either direction. The bad input is a copy of the SS view in which the clock-to-output arcs of ``rb_ready`` are 1 ns slower, and the check must fail at that port.
+The views carry no derate, because ``write_timing_model`` sets the constraints' derates aside, and none is added here. The flat sign-off counts an output budget from the reference register's late, derated arrival for setup and from its early arrival for hold, and applies 5% to every arc. On run R6 the two analyses gave 82.5 ps (flat) and 94.4 ps (view) of setup slack at ``rb_ready`` at SS; the integration notes, section "Port timing", break that difference down. The bad input is a copy of the SS view in which the clock-to-output arcs of ``rb_ready`` are 1 ns slower, and the check must fail at that port.
