@@ -1,7 +1,7 @@
 Project checks
 ==============
 
-Nilgiri-ITIC is signed off by the installed ``signoff`` command, which judges the testbench, equivalence, timing, the layout and the power grid. A few targets of the block lie outside what it measures: the scan chains, unknown values at the control outputs after reset, clock skew over every sink, the threshold-voltage mix, utilization, the outline and the setup slack of the two path groups. The scripts in ``scripts/`` measure these, and ``scripts/checks.mk`` gives each a make target.
+Nilgiri-ITIC is signed off by the installed ``signoff`` command, which judges the testbench, equivalence, timing, the layout and the power grid. A few targets of the block lie outside what it measures: the scan chains, unknown values at the control outputs after reset, clock skew over every sink, the threshold-voltage mix, utilization, the outline, the setup slack of the two path groups and the timing views against the port budgets. The scripts in ``scripts/`` measure these, and ``scripts/checks.mk`` gives each a make target.
 
 Every check prints one ``PASS name: ...`` or ``FAIL name: ...`` line with its figure and exits non-zero on a failure. A missing tool, input file or library, a line of tool output that the check cannot read, and a figure beyond its limit all fail. Every check also has a target ``NAME-bad``, which builds a damaged input under ``build/checks/bad`` and passes only when the check fails on it with the expected line. Logs and intermediate files go to ``build/checks``.
 
@@ -136,44 +136,30 @@ Path-group slack
 Results
 -------
 
-The checks have been run on the databases of the flow as far as it has been run, and not yet on a routed or final database. The clock-tree database was built from an earlier netlist of 14,698 flops.
+The checks ran on run R6's final database and netlist at commit 77515bd, in a clone of their own, and each failing case failed with its expected line there.
 
 .. list-table::
    :header-rows: 1
-   :widths: 20 25 55
+   :widths: 22 78
 
    * - check
-     - input
-     - result
+     - result, run R6
+   * - ``scan-shift``, ``scan-shift-final``
+     - pass, 16 chains of 929 to 930 flops, 14,871 in all, on the placed database and on the final netlist
    * - ``xcheck``
-     - RTL
-     - pass, no unknown output in 200 cycles
-   * - ``scan-shift``
-     - placed database
-     - pass, 16 chains of 928 to 929 flops, 14,863 in all
-   * - ``scan-shift``
-     - clock-tree database
-     - pass, 16 chains of 918 to 919 flops through the built tree
-   * - ``utilization``
-     - floorplan database
-     - pass, 53.98%
-   * - ``outline``
-     - placed database
-     - pass, core 249.696 by 166.320 um (1.5013), pins north 98, east 99, south 35
-   * - ``vt-share``
-     - placed database
-     - pass, SLVT 12.38% of 91,045 cells
-   * - ``vt-share``
-     - clock-tree database
-     - pass, SLVT 15.54% of 106,942 cells
+     - pass, control outputs known in every cycle from reset to cycle 200
    * - ``clock-skew``
-     - clock-tree database, parasitics estimated
-     - pass, 39.4 ps at SS, 43.3 ps at TT, 47.0 ps at FF
-   * - ``group-slack``, ``scan-shift-final``
-     - 
-     - not run, no routed database yet
+     - pass, 47.6 ps at SS, 38.2 ps at TT, 34.9 ps at FF
+   * - ``vt-share``
+     - pass, SLVT 11.09% of 100,800 cells
+   * - ``utilization``
+     - pass, 54.18%
+   * - ``group-slack``
+     - pass, ``enable`` +45.3 ps over 2,009 endpoints, ``taps`` +705.1 ps over 603 endpoints
+   * - ``outline``
+     - pass, core 250.560 x 166.320 um (1.5065:1), pins north 98, east 99, south 35
 
-Every bad input except that of ``group-slack`` has been seen to fail with its expected line. The bad input of ``group-slack`` needs a routed database.
+``make view-budgets`` and its failing case ran on run R6's views at commit 6971cd4. Every port group passed at SS and FF (table in the integration notes, section "Port timing"), and the failing case failed with ``FAIL view_budgets ss rb_ready: setup slack -905.6 ps against the 650 ps output budget``. The check takes about 4 minutes, most of it in the two sessions that measure the mean clock arrival.
 
 Scan-enable report
 ------------------

@@ -139,54 +139,81 @@ The port budgets are those of the block specification, section "Clocks, reset an
 
 The SS and FF Liberty views give every input a setup and hold arc and every output a clock-to-output table, all counted from the ``clk`` pin with the insertion delay included, together with the clock-tree path of the table above. The views must be timed with the clock propagated. With an ideal clock, OpenSTA subtracts the model's clock-tree path from the setup requirement of the inputs and reports about -262 ps at ``rb_data`` at SS, which is not a real miss.
 
-Run R5's views were timed against the budgets in OpenSTA with a top netlist of one ``nilgiri_itic`` instance, the clock propagated, the 30 ps and 8 ps uncertainties, and each budget added to run R5's mean arrival of the corner (383.0 ps at SS, 224.2 ps at FF, from its sign-off). Every port group met its budget at both corners. This timing of the views was a session outside the project's scripts and was not repeated on run R6's views, whose clock-tree path differs (349.6 to 413.8 ps at SS for the rising edge, against 320.7 to 421.0 ps in R5); the table below is therefore R5's. Sign-off's flat timing of run R6 meets every port budget (see Status).
+``make view-budgets`` times the views against the budgets in OpenSTA, one corner a session, with a top netlist of one ``nilgiri_itic`` instance, the clock propagated, the 30 ps and 8 ps uncertainties, the driver and load above, and each budget counted from the mean register arrival of the corner on the final layout (406.4 ps at SS and 234.1 ps at FF on run R6). On run R6's views every port group meets its budget at both corners.
 
-.. list-table:: Worst slack of the timing model against the port budgets, ps, run R5 views
+.. list-table:: Worst slack of the timing views against the port budgets, ps, run R6
    :header-rows: 1
-   :widths: 36 16 16 16 16
+   :widths: 30 10 15 15 15 15
 
    * - ports
+     - budget
      - setup, SS
      - hold, SS
      - setup, FF
      - hold, FF
    * - ``rb_valid``, ``rb_data``
-     - 58.4
-     - 153.7
-     - 214.1
-     - 52.8
+     - 650 in
+     - 79.2
+     - 142.2
+     - 221.5
+     - 55.9
    * - ``rb_ready``
-     - 125.8
-     - 177.7
-     - 194.8
-     - 110.7
+     - 650 out
+     - 94.4
+     - 209.4
+     - 178.5
+     - 127.3
    * - ``sd_ready``
-     - 128.8
-     - 139.7
-     - 327.6
-     - 53.1
+     - 400 in
+     - 128.0
+     - 133.2
+     - 328.9
+     - 50.2
    * - ``sd_valid``, ``sd_data``, ``sd_abort``
-     - 287.7
-     - 106.1
-     - 390.5
-     - 66.8
-   * - ``rst_n``
-     - 198.1
-     - 143.5
-     - 331.5
+     - 450 out
+     - 269.7
+     - 112.3
+     - 382.8
      - 67.3
+   * - ``rst_n``
+     - 500 in
+     - 223.2
+     - 109.9
+     - 350.1
+     - 54.6
    * - ``scan_in``
-     - 216.7
-     - 119.7
-     - 349.3
-     - 50.0
+     - 500 in
+     - 235.5
+     - 96.4
+     - 359.5
+     - 39.6
    * - ``scan_out``
-     - 261.6
-     - 78.4
-     - 349.8
-     - 44.3
+     - 500 out
+     - 258.4
+     - 93.9
+     - 349.5
+     - 46.1
 
-Two port figures of run R5's flat sign-off can be set beside the model. The hold slack of ``scan_out[12]`` at FF is 47.7 ps flat and 44.3 ps in the model. The setup slack of ``rb_ready`` at SS is 91.6 ps flat and 125.8 ps in the model, so the model reads 34 ps more at that port. The cause of that difference is not traced. One known difference is that the flat analysis applies the early derate to the reference register's clock, while the check above counts from the mean arrival without derate.
+The views carry no derate, because ``write_timing_model`` sets the constraints' derates aside, while sign-off's flat timing applies 5% to every arc. The flat timing also counts an output budget from the reference register's late, derated arrival for setup, and from its early one for hold, where the view check counts from the mean. At ``rb_ready`` at SS the flat setup slack is 82.5 ps and the view's 94.4 ps, and the 11.9 ps between them is made up as follows (terms rounded).
+
+.. list-table:: Setup slack at ``rb_ready`` at SS, view against flat timing, run R6
+   :header-rows: 1
+   :widths: 75 25
+
+   * - term
+     - ps
+   * - clock-to-output path without the 5% late derate (621.3 ps nominal, 652.4 ps derated)
+     - +31.1
+   * - arcs written with an ideal edge at ``clk``, since the views' constraints have no driving cell
+     - +7.3
+   * - the top's ``clk`` driver without derate, its load and the table interpolation
+     - +2.3
+   * - flat required time counted from the reference register's late, derated arrival (435.2 ps) instead of the mean (406.4 ps)
+     - -28.7
+   * - view minus flat
+     - +11.9
+
+So the views read about 5% of each clock-to-output and setup arc more slack than sign-off does, and the chip should keep that much margin at the block's ports or derate the views itself. For hold the two move the same way (``rb_ready`` at SS: 195.6 ps flat, 209.4 ps in the view). The larger difference of run R5 (91.6 ps flat against 125.8 ps in its view at ``rb_ready``) fits the same missing derate, but it was not traced on run R5's data.
 
 The views have no arc for ``scan_en``, because the functional constraints hold it low, and no maximum capacitance or transition on their pins.
 
@@ -298,7 +325,7 @@ Every view is built from the final database of the finish stage, ``build/final/n
    * - SS Liberty
      - ``views/nilgiri_itic_ss.lib``
      - views stage, SS session, ``write_timing_model`` on the session's own extraction, from a copy of the functional constraints without ``set_driving_cell``
-     - not read by sign-off. Run R5's views were timed against the port budgets outside the project's scripts (see Port timing); run R6's were not.
+     - not read by sign-off. ``make view-budgets`` times it against the port budgets (see Port timing).
    * - FF Liberty
      - ``views/nilgiri_itic_ff.lib``
      - views stage, FF session, as the SS view
@@ -329,7 +356,7 @@ Open items
 
 - The closing run. Run R6's ``make signoff`` ended in SIGNOFF FAIL only because ``signoff/pending`` still held the rows of run R5's clock-pin slew and shift-mode hold misses, under which nothing failed; sign-off requires such rows to be removed. They were removed after the run (commit 10e620a). A ``make signoff`` from a clean checkout with that change has not run yet.
 - The scan shift check and the four-state reset check failed inside run R6's ``make signoff`` because their harness did not build with the macro models' access counters, which the bench gained in commit 29632d5. The harness was mended in commit 77515bd, and both checks, with the rest of the project's checks and their failing cases, were run again on R6's databases and pass; a ``make signoff`` of a commit with the mended harness has not yet run.
-- The abstract, the Liberty views, the SPEF and the hand-off SDCs are not checked by sign-off, and run R6's Liberty views were not timed against the port budgets.
+- The abstract, the Liberty views, the SPEF and the hand-off SDCs are not checked by sign-off. Only the Liberty views have a project check (``make view-budgets``).
 - There is no TT Liberty view.
-- The 34 ps (run R5) by which the model's setup slack at ``rb_ready`` exceeded the flat figure is not traced.
+- The Liberty views carry no derate and read about 5% of each port arc more slack than sign-off's flat timing (see Port timing).
 - The Liberty views carry no maximum capacitance or transition on their pins.

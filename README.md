@@ -26,6 +26,7 @@ Every figure is from run R6 (commit a8110ef, RTL a033aa2) unless the row names a
 | `scan_en` in `shift`, sign-off | setup and hold at least 0 | setup +3,080 ps at SS (to an SE pin), hold within the mode's +3.0 ps; latest arrival 2,761.9 ps after the port and worst slew 246.7 ps at SS (`make scan-en-report`, at commit 34a4deb) | R6, a8110ef |
 | clock skew over register and SRAM clock pins, final layout (`make clock-skew`, extracted) | at most 80 ps at SS, TT and FF | 47.6, 38.2 and 34.9 ps (40.0, 42.6 and 44.8 ps after the tree) | R6, a8110ef |
 | clock-pin slew at TT (sign-off `clocks`) | at most 60 ps | 42.9 ps at `u_track_b.g_merge[0].upper[50]/CLK`, no pin over 60 (40.2 ps after the tree) | R6, a8110ef |
+| timing views against the port budgets (`make view-budgets`) | every port group meets its budget | pass at SS and FF; worst setup slack 79.2 ps (`rb_valid`, `rb_data` at SS), worst hold slack 39.6 ps (`scan_in` at FF) | R6 views, check at 6971cd4 |
 | routed setup slack of `enable` and `taps` at SS (`make group-slack`, extracted) | positive | +45.3 ps and +705.1 ps | R6, a8110ef |
 | setup and hold after global route | at least 0 | setup +20.2 ps at SS, hold +9.9 ps at FF | R6, a8110ef |
 | placed setup slack at SS, all groups | at least -50 ps | +55.7 ps, TNS 0 (`enable` +139.3, `taps` +681.0) | R6, a8110ef |
@@ -59,7 +60,7 @@ Open:
 
 - The closing run: one `make signoff` from a clean checkout of a commit with the mended check harness and without the stale rows, and the release 1.0 after it.
 - The mutant survivors `lane_select` (proved unable to change an output by `make formal`), `gradient_on` and `done_a_seen`, with their reasons in the verification plan.
-- Run R6's Liberty views were not timed against the port budgets; the integration notes give run R5's figures for that. The views carry no maximum capacitance or transition, and there is no TT view.
+- The timing views carry no derate, so they read about 5% of each port arc more slack than sign-off's flat timing (integration notes, section "Port timing"). They carry no maximum capacitance or transition, and there is no TT view.
 - CI takes about a minute over the requirements' aim of 20 minutes.
 
 ## Sustained load
@@ -112,6 +113,7 @@ The project needs the `signoff` command installed on the build machine: it is th
 | `make cts`, `make route`, `make eco`, `make final` | one stage and those before it; each stage saves its database under `build/` and reruns only when the content of its inputs changes |
 | `make signoff` | every stage to GDS and the views, then the full `signoff` run with `--record` and, beside it, the project's own checks and their failing cases |
 | `make checks`, `make checks-bad` | the project's own checks (scan shift, four-state reset check, skew, Vt share, utilization, outline, routed path-group slack) and their failing cases |
+| `make view-budgets`, `make view-budgets-bad` | the SS and FF Liberty views timed against the port budgets, after `make views`, and its failing case |
 | `make scan-en-report` | the scan enable's latest arrival and worst slew at SS in `shift` on the final layout, after `make views` (a report, without a verdict) |
 
 Runs are pinned to `THREADS` (default 8), and detailed routing to `DROUTE_THREADS` (default 14).
