@@ -136,14 +136,14 @@ Path-group slack
 Results
 -------
 
-The checks ran on run R6's final database and netlist at commit 77515bd, in a clone of their own, and each failing case failed with its expected line there.
+The checks ran on run R6's final database and netlist at commit 77515bd, in a clone of their own, and again inside run R7's ``make signoff`` (commit 6b5435f), with the same figures, and each failing case failed with its expected line both times.
 
 .. list-table::
    :header-rows: 1
    :widths: 22 78
 
    * - check
-     - result, run R6
+     - result, runs R6 and R7
    * - ``scan-shift``, ``scan-shift-final``
      - pass, 16 chains of 929 to 930 flops, 14,871 in all, on the placed database and on the final netlist
    * - ``xcheck``
@@ -159,7 +159,7 @@ The checks ran on run R6's final database and netlist at commit 77515bd, in a cl
    * - ``outline``
      - pass, core 250.560 x 166.320 um (1.5065:1), pins north 98, east 99, south 35
 
-``make view-budgets`` and its failing case ran on run R6's views at commit 6971cd4. Every port group passed at SS and FF (table in the integration notes, section "Port timing"), and the failing case failed with ``FAIL view_budgets ss rb_ready: setup slack -905.6 ps against the 650 ps output budget``. The check takes about 4 minutes, most of it in the two sessions that measure the mean clock arrival.
+``make view-budgets`` and its failing case ran on run R6's views at commit 6971cd4, and the check again on run R7's views with the same figures. Every port group passed at SS and FF (table in the integration notes, section "Port timing"), and the failing case failed with ``FAIL view_budgets ss rb_ready: setup slack -905.6 ps against the 650 ps output budget``. The check takes about 4 minutes, most of it in the two sessions that measure the mean clock arrival.
 
 Scan-enable report
 ------------------

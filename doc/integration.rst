@@ -1,9 +1,9 @@
 Nilgiri-ITIC integration notes
 ==============================
 
-Nilgiri-ITIC is delivered to the chip as one hard block, ``nilgiri_itic``, with a die of 254.880 x 170.640 um and the core 2.16 um inside it on every side. It has one clock, ``clk``, signal pins on the north, east and south edges, and its supply pins on M9. Every figure below comes from run R6 (one ``make signoff`` from a fresh clone of commit a8110ef, RTL a033aa2) unless another run is named. Synthesis, floorplan, power grid and placement are the same in runs R5 and R6, so the pins and straps are those of both runs.
+Nilgiri-ITIC is delivered to the chip as one hard block, ``nilgiri_itic``, with a die of 254.880 x 170.640 um and the core 2.16 um inside it on every side. It has one clock, ``clk``, signal pins on the north, east and south edges, and its supply pins on M9. Every figure below comes from run R7, the closing run (one ``make signoff`` from a fresh clone of commit 6b5435f, RTL a033aa2), unless another run is named. R7's final DEF, netlists and views are identical to those of run R6 (commit a8110ef), and its GDS and SPEF differ from R6's only in their date fields, so a table or figure that names run R6 holds for R7 as it stands. Synthesis, floorplan, power grid and placement are the same in runs R5 to R7, so the pins and straps are those of all three runs.
 
-The block is not yet signed off by the project's closing run. Run R6's layout passes every item of sign-off's checks, but R6's ``make signoff`` ended in SIGNOFF FAIL on two rows of ``signoff/pending`` that R5's misses had left and R6 no longer needed, and the full sign-off run again on R6's layout with the rows removed gave SIGNOFF PASS, 28 passed (R6b, 10e620a). See Open items.
+The block is signed off. Run R7's sign-off gave SIGNOFF PASS with 28 checks passed, and the project's own checks passed beside it.
 
 Pins
 ----
@@ -139,9 +139,9 @@ The port budgets are those of the block specification, section "Clocks, reset an
 
 The SS and FF Liberty views give every input a setup and hold arc and every output a clock-to-output table, all counted from the ``clk`` pin with the insertion delay included, together with the clock-tree path of the table above. The views must be timed with the clock propagated. With an ideal clock, OpenSTA subtracts the model's clock-tree path from the setup requirement of the inputs and reports about -262 ps at ``rb_data`` at SS, which is not a real miss.
 
-``make view-budgets`` times the views against the budgets in OpenSTA, one corner a session, with a top netlist of one ``nilgiri_itic`` instance, the clock propagated, the 30 ps and 8 ps uncertainties, the driver and load above, and each budget counted from the mean register arrival of the corner on the final layout (406.4 ps at SS and 234.1 ps at FF on run R6). On run R6's views every port group meets its budget at both corners.
+``make view-budgets`` times the views against the budgets in OpenSTA, one corner a session, with a top netlist of one ``nilgiri_itic`` instance, the clock propagated, the 30 ps and 8 ps uncertainties, the driver and load above, and each budget counted from the mean register arrival of the corner on the final layout (406.4 ps at SS and 234.1 ps at FF). On the views of runs R6 and R7, which are identical, every port group meets its budget at both corners with the figures below.
 
-.. list-table:: Worst slack of the timing views against the port budgets, ps, run R6
+.. list-table:: Worst slack of the timing views against the port budgets, ps, runs R6 and R7
    :header-rows: 1
    :widths: 30 10 15 15 15 15
 
@@ -290,9 +290,9 @@ Every flop is a scan flop, in 16 chains from ``scan_in[i]`` to ``scan_out[i]``. 
 
 The 16 chains hold 14,871 flops. The scan flops store the inverse of their scan input, so a chain of odd length (929) returns its pattern inverted and a chain of even length (930) returns it unchanged.
 
-The chains shift at a period of 10 ns with ``scan_en`` high, and every clock gate passes the clock while ``scan_en`` is high. On the final netlist of run R6, ``make scan-shift-final`` shifted an independent pattern through each chain for 1,924 cycles at 10 ns and found all 16 chains at the lengths above (with the check's harness of commit 77515bd, see Open items). Sign-off timed the shift mode at +3,080 ps setup at SS (on a ``scan_en`` path to an SE pin) and +3.0 ps hold at FF.
+The chains shift at a period of 10 ns with ``scan_en`` high, and every clock gate passes the clock while ``scan_en`` is high. On the final netlist of run R7, ``make scan-shift-final`` shifted an independent pattern through each chain for 1,924 cycles at 10 ns and found all 16 chains at the lengths above. Sign-off timed the shift mode at +3,080 ps setup at SS (on a ``scan_en`` path to an SE pin) and +3.0 ps hold at FF.
 
-``scan_en`` is timed in the shift mode against its port budget (input delay up to 4,000 ps after the mean clock arrival, at the 10 ns shift period). It reaches 14,871 SE pins and the 139 clock gates' test enables through its port buffer, hold buffers and a buffer tree that repair builds, 274 buffers in all. On run R6's final layout at SS, ``make scan-en-report`` gives:
+``scan_en`` is timed in the shift mode against its port budget (input delay up to 4,000 ps after the mean clock arrival, at the 10 ns shift period). It reaches 14,871 SE pins and the 139 clock gates' test enables through its port buffer, hold buffers and a buffer tree that repair builds, 274 buffers in all. On run R7's final layout at SS, ``make scan-en-report`` gives the same lines as on R6's:
 
 .. code-block:: text
 
@@ -354,8 +354,7 @@ The fakeram views are typical only. No port arc of the Liberty views passes thro
 Open items
 ----------
 
-- The closing run. Run R6's ``make signoff`` ended in SIGNOFF FAIL only because ``signoff/pending`` still held the rows of run R5's clock-pin slew and shift-mode hold misses, under which nothing failed; sign-off requires such rows to be removed. They were removed after the run (commit 10e620a). A ``make signoff`` from a clean checkout with that change has not run yet.
-- The scan shift check and the four-state reset check failed inside run R6's ``make signoff`` because their harness did not build with the macro models' access counters, which the bench gained in commit 29632d5. The harness was mended in commit 77515bd, and both checks, with the rest of the project's checks and their failing cases, were run again on R6's databases and pass; a ``make signoff`` of a commit with the mended harness has not yet run.
+- Release 1.0. ``signoff run --release`` on run R7's build and the tag ``v1.0`` have not run yet.
 - The abstract, the Liberty views, the SPEF and the hand-off SDCs are not checked by sign-off. Only the Liberty views have a project check (``make view-budgets``).
 - There is no TT Liberty view.
 - The Liberty views carry no derate and read about 5% of each port arc more slack than sign-off's flat timing (see Port timing).

@@ -138,6 +138,17 @@ Placed timing is at SS with ideal clocks, 5% derates and 30 ps of setup uncertai
      - 0 router markers; sign-off drc, lvs, routing pass; slack and clocks fail only on stale pending rows; the same layout signs off (R6b: SIGNOFF PASS, 28 checks, at 10e620a)
      - 41,673
      - R6_make_signoff, R6_clock_routing, R6_chain_order
+   * - R7
+     - a033aa2, flow 6b5435f
+     - one ``make signoff`` from a fresh clone, the closing run: GDS, views, full sign-off, own checks
+     - 100,800 on the final layout
+     - 19.6 (sign-off)
+     - 0.0
+     - +3.0 ps (sign-off, worst corner)
+     - none
+     - 0 router markers; SIGNOFF PASS, 28 checks; every own check and failing case passes
+     - 41,673
+     - R7_make_signoff
    * - C1, C2, C3
      - a033aa2, flow 3cb81bb, 06a07ec and a8110ef
      - CI placement, neither timing-driven nor routability-driven (``make ci``)

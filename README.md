@@ -4,50 +4,52 @@ Nilgiri-ITIC is the inter-track interference canceller and retry detector of a h
 
 ![routed layout](runs/layout_routed.png)
 
-The routed and filled design of run R6 (one `make signoff` from a fresh clone of commit a8110ef, RTL a033aa2), drawn by `scripts/layout_png.py` from the finish stage's DEF. The sample memories stand in the north corners, the four decision memories on the centre line, and the tap memory at the south edge. The die is 254.880 x 170.640 um.
+The routed and filled design of run R7 (one `make signoff` from a fresh clone of commit 6b5435f, RTL a033aa2), drawn by `scripts/layout_png.py` from the finish stage's DEF. The sample memories stand in the north corners, the four decision memories on the centre line, and the tap memory at the south edge. The die is 254.880 x 170.640 um.
 
 ## Status
 
-Run R6 (record runs/R6_make_signoff.rst) is one `make signoff` from a fresh clone of commit a8110ef with an empty build folder, at the Makefile's pinned thread counts. Its layout meets every target: sign-off passed 26 checks, and in `slack` and `clocks` every item of the design passed (setup +19.6 ps, hold +3.0 ps, clock-pin slew 42.9 ps at TT), while each of those two checks failed one item: the pending row of run R5's miss under which nothing failed any more, which sign-off requires to be removed. Its verdict was therefore SIGNOFF FAIL, on the rows alone. The project's clock skew check gave 47.6, 38.2 and 34.9 ps at SS, TT and FF. The scan shift and four-state reset checks could not build inside the run, because their harness lacked the macro models' access counters that the bench had gained; the harness was mended (commit 77515bd), and every project check and failing case then passed on R6's databases.
-
-With the three rows removed (commit 10e620a), the full `signoff run --record` on R6's layout gave SIGNOFF PASS, 28 checks passed (run R6b, record runs/R6_make_signoff.rst, section "Sign-off again with the rows removed"). A `make signoff` from a clean checkout of a commit with both mends has not run yet, so the block is not yet signed off by the closing run that the project requires; that run is also the release run.
+Run R7 (record runs/R7_make_signoff.rst) is the closing run: one `make signoff` from a fresh clone of commit 6b5435f with an empty build folder, at the Makefile's pinned thread counts. Sign-off gave SIGNOFF PASS with 28 checks passed, and every project check and every failing case passed beside it. The block is signed off at its targets. R7's final DEF, netlists and views are identical to those of run R6 (commit a8110ef), and its GDS differs only in its date fields. R6's own sign-off had failed only on two rows of `signoff/pending` that nothing failed under any more.
 
 ## Targets
 
-Every figure is from run R6 (commit a8110ef, RTL a033aa2) unless the row names another run. R6's record is runs/R6_make_signoff.rst; the sign-off figures are in runs/signoff.csv.
+Every figure is from run R7 (commit 6b5435f, RTL a033aa2) unless the row names another run. R7's record is runs/R7_make_signoff.rst; the sign-off figures are in runs/signoff.csv.
 
 | target | limit | measured | run, commit |
 |---|---|---|---|
-| full `signoff run` | SIGNOFF PASS | R6's `make signoff`: SIGNOFF FAIL, only on the two stale pending rows (26 checks pass; every design item of `slack` and `clocks` passes). On R6's layout with the rows removed: SIGNOFF PASS, 28 passed (R6b, 10e620a) | R6, a8110ef |
-| window cycles (bench `workload`) | at most 14,100 | 13,709 | R6 sign-off `bench`, a8110ef |
-| die area (goal of the locked limits) | at most 43,493 um2 | 43,492.7 um2 (die 254.880 x 170.640 um, core 250.560 x 166.320 um) | R6, a8110ef |
-| setup slack, sign-off, SS, TT and FF, both modes | at least 0 | +19.6 ps at SS (`func`), +131.7 at TT, +173.0 at FF; `shift` +3,080 ps at SS | R6, a8110ef |
-| hold slack, sign-off, SS, TT and FF, both modes | at least 0 | +3.0 ps at FF, +8.0 at TT, +10.5 at SS, the same in both modes, after one threshold swap in the ECO (+2.1 ps before) | R6, a8110ef |
-| `scan_en` in `shift`, sign-off | setup and hold at least 0 | setup +3,080 ps at SS (to an SE pin), hold within the mode's +3.0 ps; latest arrival 2,761.9 ps after the port and worst slew 246.7 ps at SS (`make scan-en-report`, at commit 34a4deb) | R6, a8110ef |
-| clock skew over register and SRAM clock pins, final layout (`make clock-skew`, extracted) | at most 80 ps at SS, TT and FF | 47.6, 38.2 and 34.9 ps (40.0, 42.6 and 44.8 ps after the tree) | R6, a8110ef |
-| clock-pin slew at TT (sign-off `clocks`) | at most 60 ps | 42.9 ps at `u_track_b.g_merge[0].upper[50]/CLK`, no pin over 60 (40.2 ps after the tree) | R6, a8110ef |
-| timing views against the port budgets (`make view-budgets`) | every port group meets its budget | pass at SS and FF; worst setup slack 79.2 ps (`rb_valid`, `rb_data` at SS), worst hold slack 39.6 ps (`scan_in` at FF) | R6 views, check at 6971cd4 |
-| routed setup slack of `enable` and `taps` at SS (`make group-slack`, extracted) | positive | +45.3 ps and +705.1 ps | R6, a8110ef |
-| setup and hold after global route | at least 0 | setup +20.2 ps at SS, hold +9.9 ps at FF | R6, a8110ef |
-| placed setup slack at SS, all groups | at least -50 ps | +55.7 ps, TNS 0 (`enable` +139.3, `taps` +681.0) | R6, a8110ef |
-| slew and capacitance (sign-off `electrical`) | within the limits | pass, 13 of 13 items, with no slew swap in the ECO | R6, a8110ef |
-| global-route overflow | none | none | R6, a8110ef |
-| detailed-route markers | none | 0, in 2 h 26 min on 14 threads (37.0 GB peak) | R6, a8110ef |
-| lvs, drc, routing, IR drop, power | pass | pass; 619,992 um of wire, 1,074,685 vias; 81.0 mW (46.4 mW in the macros); IR drop 1.05% on VDD and 0.99% on VSS | R6, a8110ef |
-| scan shift through the final netlist | 16 chains | 16 chains of 929 to 930 flops, 14,871 flops (`make scan-shift-final`) | R6 databases, checks at 77515bd |
-| four-state reset check | no unknown control output | pass (`make xcheck`) | checks at 77515bd |
-| SLVT share | at most 28% | 11.09% of 100,800 cells (`make vt-share`) | R6, a8110ef |
-| cells | about 50,000 placed (requirements' estimate), 100,000 (locked limits) | 97,739 at synthesis, 100,800 on the final layout | R6, a8110ef |
-| hold buffers | none set | 4,855 at the tree and 578 at global route (R5: 9,956 and 1,048) | R6, a8110ef |
-| starting utilization | 54% | 54.18% | R6, a8110ef |
-| outline | 3:2, north edge long | core 250.560 x 166.320 um (1.5065:1) | R6, a8110ef |
-| bench, coverage, mutants | pass; 90% of lines and branches; 85% and 70% of mutants | pass; 99.8% of lines, 99.1% of branches; 28 of 30 and 19 of 20 mutants caught, one proved equivalent, 3 survivors listed in the verification plan | R6, a8110ef |
+| full `signoff run` | SIGNOFF PASS | SIGNOFF PASS, 28 checks passed; the project's checks and their failing cases pass | R7, 6b5435f |
+| window cycles (bench `workload`) | at most 14,100 | 13,709 | R7 sign-off `bench`, 6b5435f |
+| die area (goal of the locked limits) | at most 43,493 um2 | 43,492.7 um2 (die 254.880 x 170.640 um, core 250.560 x 166.320 um) | R7, 6b5435f |
+| setup slack, sign-off, SS, TT and FF, both modes | at least 0 | +19.6 ps at SS (`func`), +131.7 at TT, +173.0 at FF; `shift` +3,080 ps at SS | R7, 6b5435f |
+| hold slack, sign-off, SS, TT and FF, both modes | at least 0 | +3.0 ps at FF, +8.0 at TT, +10.5 at SS, the same in both modes, after one threshold swap in the ECO (+2.1 ps before) | R7, 6b5435f |
+| `scan_en` in `shift`, sign-off | setup and hold at least 0 | setup +3,080 ps at SS (to an SE pin), hold within the mode's +3.0 ps; latest arrival 2,761.9 ps after the port and worst slew 246.7 ps at SS (`make scan-en-report`, at commit 718457a) | R7, 6b5435f |
+| clock skew over register and SRAM clock pins, final layout (`make clock-skew`, extracted) | at most 80 ps at SS, TT and FF | 47.6, 38.2 and 34.9 ps (40.0, 42.6 and 44.8 ps after the tree) | R7, 6b5435f |
+| clock-pin slew at TT (sign-off `clocks`) | at most 60 ps | 42.9 ps at `u_track_b.g_merge[0].upper[50]/CLK`, no pin over 60 (40.2 ps after the tree) | R7, 6b5435f |
+| timing views against the port budgets (`make view-budgets`) | every port group meets its budget | pass at SS and FF; worst setup slack 79.2 ps (`rb_valid`, `rb_data` at SS), worst hold slack 39.6 ps (`scan_in` at FF) | R7 views, check at 718457a |
+| routed setup slack of `enable` and `taps` at SS (`make group-slack`, extracted) | positive | +45.3 ps and +705.1 ps | R7, 6b5435f |
+| setup and hold after global route | at least 0 | setup +20.2 ps at SS, hold +9.9 ps at FF | R7, 6b5435f |
+| placed setup slack at SS, all groups | at least -50 ps | +55.7 ps, TNS 0 (`enable` +139.3, `taps` +681.0) | R7, 6b5435f |
+| slew and capacitance (sign-off `electrical`) | within the limits | pass, 13 of 13 items, with no slew swap in the ECO | R7, 6b5435f |
+| global-route overflow | none | none | R7, 6b5435f |
+| detailed-route markers | none | 0, in 2 h 26 min on 14 threads (37.0 GB peak) | R7, 6b5435f |
+| lvs, drc, routing, IR drop, power | pass | pass; 619,992 um of wire, 1,074,685 vias; 81.0 mW (46.4 mW in the macros); IR drop 1.05% on VDD and 0.99% on VSS | R7, 6b5435f |
+| scan shift through the final netlist | 16 chains | 16 chains of 929 to 930 flops, 14,871 flops (`make scan-shift-final`) | R7, 6b5435f |
+| four-state reset check | no unknown control output | pass (`make xcheck`) | R7, 6b5435f |
+| SLVT share | at most 28% | 11.09% of 100,800 cells (`make vt-share`) | R7, 6b5435f |
+| cells | about 50,000 placed (requirements' estimate), 100,000 (locked limits) | 97,739 at synthesis, 100,800 on the final layout | R7, 6b5435f |
+| hold buffers | none set | 4,855 at the tree and 578 at global route (R5: 9,956 and 1,048) | R7, 6b5435f |
+| starting utilization | 54% | 54.18% | R7, 6b5435f |
+| outline | 3:2, north edge long | core 250.560 x 166.320 um (1.5065:1) | R7, 6b5435f |
+| bench, coverage, mutants | pass; 90% of lines and branches; 85% and 70% of mutants | pass; 99.8% of lines, 99.1% of branches; 28 of 30 and 19 of 20 mutants caught, one proved equivalent, 3 survivors listed in the verification plan | R7, 6b5435f |
 | window cycles at `LANES` = 2 (project simulation) | none (2 lanes miss the target) | 19,341 | `make sim-lanes2`, a033aa2 |
 | `make ci` time | about 20 minutes | 21 min 13 s from a fresh clone (run C3) | C3, a8110ef |
 
-The requirements estimate about 50,000 placed cells. `LANES` = 3 is fixed by the throughput target, and the netlist has 97,739 cells at synthesis; the block specification, section "Planned size", gives the breakdown by unit. Run R6's final layout has 100,800 cells, taps, fill and macros aside, of which 5,433 are hold buffers. The block is one flat level, so its sign-off timing is already flat, and no hierarchical timing applies.
+The requirements estimate about 50,000 placed cells. `LANES` = 3 is fixed by the throughput target, and the netlist has 97,739 cells at synthesis; the block specification, section "Planned size", gives the breakdown by unit. Run R7's final layout has 100,800 cells, taps, fill and macros aside, of which 5,433 are hold buffers. The block is one flat level, so its sign-off timing is already flat, and no hierarchical timing applies.
 
 ## Closed and open
+
+Closed in run R7:
+
+- The closing run. One `make signoff` from a clean checkout gave SIGNOFF PASS, with every project check passing (record runs/R7_make_signoff.rst).
 
 Closed in run R6:
 
@@ -58,7 +60,7 @@ Closed in run R6:
 
 Open:
 
-- The closing run: one `make signoff` from a clean checkout of a commit with the mended check harness and without the stale rows, and the release 1.0 after it.
+- Release 1.0: `signoff run --release` on run R7's build and the tag `v1.0` have not run yet.
 - The mutant survivors `lane_select` (proved unable to change an output by `make formal`), `gradient_on` and `done_a_seen`, with their reasons in the verification plan.
 - The timing views carry no derate, so they read about 5% of each port arc more slack than sign-off's flat timing (integration notes, section "Port timing"). They carry no maximum capacitance or transition, and there is no TT view.
 - CI takes about a minute over the requirements' aim of 20 minutes.
