@@ -33,7 +33,7 @@ set groups {
 
 # mean clock arrival
 # One corner of the flat layout, with the functional constraints and the views stage's extraction of that corner.
-# The mean is the one that the constraints count the budgets from, so it is taken from their own helper.
+# The mean is the one that the constraints count the budgets from, so it is taken from their own procedure.
 if {$step eq "measure"} {
   set tag [string toupper $corner]
   if {![file readable $database]} {
