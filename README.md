@@ -30,7 +30,7 @@ Every figure is from run R7 (commit 6b5435f, RTL a033aa2) unless the row names a
 | placed setup slack at SS, all groups | at least -50 ps | +55.7 ps, TNS 0 (`enable` +139.3, `taps` +681.0) | R7, 6b5435f |
 | slew and capacitance (sign-off `electrical`) | within the limits | pass, 13 of 13 items, with no slew swap in the ECO | R7, 6b5435f |
 | global-route overflow | none | none | R7, 6b5435f |
-| detailed-route markers | none | 0, in 2 h 26 min on 14 threads (37.0 GB peak) | R7, 6b5435f |
+| detailed-route markers | none | 0, in 2 h 34 min on 14 threads (37.5 GB peak) | R7, 6b5435f |
 | lvs, drc, routing, IR drop, power | pass | pass; 619,992 um of wire, 1,074,685 vias; 81.0 mW (46.4 mW in the macros); IR drop 1.05% on VDD and 0.99% on VSS | R7, 6b5435f |
 | scan shift through the final netlist | 16 chains | 16 chains of 929 to 930 flops, 14,871 flops (`make scan-shift-final`) | R7, 6b5435f |
 | four-state reset check | no unknown control output | pass (`make xcheck`) | R7, 6b5435f |
