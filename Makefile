@@ -187,10 +187,11 @@ signoff:
 	exit $$status
 
 # the test command of the README, run by CI
-# Two jobs of two threads each keep CI within four threads. The function checks run beside the flow through the CI
-# placement, then the early sign-off runs beside the floorplan and scan check and the failing cases.
+# Two jobs of six threads each keep CI within twelve of the machine's fifteen cores. The function checks run beside
+# the flow through the CI placement, then the early sign-off runs beside the floorplan and scan check and the failing
+# cases.
 CI_JOBS := 2
-CI_THREADS := 2
+CI_THREADS := 6
 
 ci:
 	$(MAKE) -j $(CI_JOBS) -O THREADS=$(CI_THREADS) signoff-function place-ci
