@@ -359,3 +359,4 @@ Open items
 - There is no TT Liberty view.
 - The Liberty views carry no derate and read about 5% of each port arc more slack than sign-off's flat timing (see Port timing).
 - The Liberty views carry no maximum capacitance or transition on their pins.
+- The block's own hold slack is +3.0 ps at FF, timed on the block alone from its ``clk`` pin. The views hold no internal paths, so a chip that adds its own tree ahead of ``clk``, its own derates or its own parasitics at the block's edge should time the block flat for hold at FF, where a few picoseconds can decide.
