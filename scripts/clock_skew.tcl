@@ -1,46 +1,18 @@
+set check clock_skew
+source [file join [file dirname [info script]] check_common.tcl]
+
 set limit_ps 80.0
+set sdc [environment FUNC_SDC constraints/nilgiri_itic.func.sdc]
+set spef [environment SPEF ""]
+set out [environment OUT build/checks/clock_skew]
 
-proc fail {message} {
-  puts "FAIL clock_skew: $message"
-  exit 1
-}
-
-if {![info exists ::env(FLOW_HOME)]} {
-  fail "FLOW_HOME is not set"
-}
-set platform $::env(FLOW_HOME)/platforms/asap7
-set library $platform/lib/NLDM
-set sdc [expr {[info exists ::env(FUNC_SDC)] ? $::env(FUNC_SDC) : "constraints/nilgiri_itic.func.sdc"}]
-set spef [expr {[info exists ::env(SPEF)] ? $::env(SPEF) : ""}]
-set out [expr {[info exists ::env(OUT)] ? $::env(OUT) : "build/checks/clock_skew"}]
-
-foreach file [list $sdc {*}[expr {$spef ne "" ? [list $spef] : {}}]] {
-  if {![file readable $file]} {
-    fail "$file is missing"
-  }
-}
-if {![info exists ::env(DATABASE)] || ![file readable $::env(DATABASE)]} {
-  fail "no readable database in DATABASE"
-}
-read_db $::env(DATABASE)
+read_database $sdc $spef
 
 # corners
-# The fakeram views are typical only, so every corner takes the same macro timing.
 define_corners ss tt ff
 foreach corner {ss tt ff} {
-  set tag [string toupper $corner]
-  set files [concat \
-    [glob -nocomplain $library/asap7sc7p5t_{AO,OA,SIMPLE}_{LVT,RVT,SLVT}_${tag}_nldm_211120.lib.gz] \
-    [glob -nocomplain $library/asap7sc7p5t_INVBUF_{LVT,RVT,SLVT}_${tag}_nldm_220122.lib.gz] \
-    [glob -nocomplain $library/asap7sc7p5t_SEQ_{LVT,RVT,SLVT}_${tag}_nldm_220123.lib]]
-  if {[llength $files] != 15} {
-    fail "found [llength $files] of the 15 $tag cell libraries in $library"
-  }
-  foreach file $files {
+  foreach file [corner_libraries [string toupper $corner]] {
     read_liberty -corner $corner $file
-  }
-  foreach macro {fakeram_256x128 fakeram7_256x34 fakeram7_64x256} {
-    read_liberty -corner $corner $library/$macro.lib
   }
 }
 
@@ -50,19 +22,9 @@ set_propagated_clock [all_clocks]
 
 # parasitics
 # A given SPEF is read, a routed database is extracted with the platform's rules, and a placed one is estimated.
-set routed 0
-foreach net [[ord::get_db_block] getNets] {
-  if {[$net getWire] ne "NULL"} {
-    set routed 1
-    break
-  }
-}
-if {$spef eq "" && $routed} {
-  file mkdir $out
+if {$spef eq "" && [routed]} {
   set spef $out/nilgiri_itic.spef
-  define_process_corner -ext_model_index 0 X
-  extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-  write_spef $spef
+  extract_layout $spef
 }
 if {$spef ne ""} {
   foreach corner {ss tt ff} {

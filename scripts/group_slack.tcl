@@ -1,53 +1,19 @@
-proc fail {message} {
-  puts "FAIL group_slack: $message"
-  exit 1
-}
+set check group_slack
+source [file join [file dirname [info script]] check_common.tcl]
 
-if {![info exists ::env(FLOW_HOME)]} {
-  fail "FLOW_HOME is not set"
-}
-set platform $::env(FLOW_HOME)/platforms/asap7
-set library $platform/lib/NLDM
-set sdc [expr {[info exists ::env(FUNC_SDC)] ? $::env(FUNC_SDC) : "constraints/nilgiri_itic.func.sdc"}]
-set spef [expr {[info exists ::env(SPEF)] ? $::env(SPEF) : ""}]
-set out [expr {[info exists ::env(OUT)] ? $::env(OUT) : "build/checks/group_slack"}]
+set sdc [environment FUNC_SDC constraints/nilgiri_itic.func.sdc]
+set spef [environment SPEF ""]
+set out [environment OUT build/checks/group_slack]
 
-foreach file [list $sdc {*}[expr {$spef ne "" ? [list $spef] : {}}]] {
-  if {![file readable $file]} {
-    fail "$file is missing"
-  }
-}
-if {![info exists ::env(DATABASE)] || ![file readable $::env(DATABASE)]} {
-  fail "no readable database in DATABASE"
-}
-read_db $::env(DATABASE)
+read_database $sdc $spef
 
-# routed database
-set block [ord::get_db_block]
-set routed 0
-foreach net [$block getNets] {
-  if {[$net getWire] ne "NULL"} {
-    set routed 1
-    break
-  }
-}
-if {!$routed} {
+if {![routed]} {
   fail "$::env(DATABASE) holds no routed net"
 }
 
 # slow corner only
-set files [concat \
-    [glob -nocomplain $library/asap7sc7p5t_{AO,OA,SIMPLE}_{LVT,RVT,SLVT}_SS_nldm_211120.lib.gz] \
-    [glob -nocomplain $library/asap7sc7p5t_INVBUF_{LVT,RVT,SLVT}_SS_nldm_220122.lib.gz] \
-    [glob -nocomplain $library/asap7sc7p5t_SEQ_{LVT,RVT,SLVT}_SS_nldm_220123.lib]]
-if {[llength $files] != 15} {
-  fail "found [llength $files] of the 15 SS cell libraries in $library"
-}
-foreach file $files {
+foreach file [corner_libraries SS] {
   read_liberty $file
-}
-foreach macro {fakeram_256x128 fakeram7_256x34 fakeram7_64x256} {
-  read_liberty $library/$macro.lib
 }
 
 # The constraints go in before the SPEF, because a load that they set after it is timed wrongly.
@@ -58,11 +24,8 @@ set_propagated_clock [all_clocks]
 # parasitics
 # Without a SPEF the routed database is extracted here with the platform's rules.
 if {$spef eq ""} {
-  file mkdir $out
   set spef $out/nilgiri_itic.spef
-  define_process_corner -ext_model_index 0 X
-  extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-  write_spef $spef
+  extract_layout $spef
 }
 read_spef $spef
 

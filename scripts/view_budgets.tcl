@@ -1,16 +1,6 @@
-proc fail {message} {
-  puts "FAIL view_budgets: $message"
-  exit 1
-}
+set check view_budgets
+source [file join [file dirname [info script]] check_common.tcl]
 
-proc environment {name default} {
-  expr {[info exists ::env($name)] && $::env($name) ne "" ? $::env($name) : $default}
-}
-
-if {![info exists ::env(FLOW_HOME)]} {
-  fail "FLOW_HOME is not set"
-}
-set library $::env(FLOW_HOME)/platforms/asap7/lib/NLDM
 set build [environment BUILD build]
 set database [environment DATABASE $build/final/nilgiri_itic.odb]
 set views [environment VIEWS $build/views]
@@ -39,20 +29,11 @@ if {$step eq "measure"} {
   if {![file readable $database]} {
     fail "$database is missing"
   }
-  set files [concat \
-    [glob -nocomplain $library/asap7sc7p5t_{AO,OA,SIMPLE}_{LVT,RVT,SLVT}_${tag}_nldm_211120.lib.gz] \
-    [glob -nocomplain $library/asap7sc7p5t_INVBUF_{LVT,RVT,SLVT}_${tag}_nldm_220122.lib.gz] \
-    [glob -nocomplain $library/asap7sc7p5t_SEQ_{LVT,RVT,SLVT}_${tag}_nldm_220123.lib]]
-  if {[llength $files] != 15} {
-    fail "found [llength $files] of the 15 $tag cell libraries in $library"
-  }
+  set files [corner_libraries $tag]
   suppress_message STA 1212
   read_db $database
   foreach file $files {
     read_liberty $file
-  }
-  foreach macro {fakeram_256x128 fakeram7_256x34 fakeram7_64x256} {
-    read_liberty $library/$macro.lib
   }
 
   # The constraints go in before the SPEF, because a load that they set after it is timed wrongly.
