@@ -354,7 +354,6 @@ The fakeram views are typical only. No port arc of the Liberty views passes thro
 Open items
 ----------
 
-- Release 1.0. ``signoff run --release`` on run R7's build and the tag ``v1.0`` have not run yet.
 - The abstract, the Liberty views, the SPEF and the hand-off SDCs are not checked by sign-off. Only the Liberty views have a project check (``make view-budgets``).
 - There is no TT Liberty view.
 - The Liberty views carry no derate and read about 5% of each port arc more slack than sign-off's flat timing (see Port timing).

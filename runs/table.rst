@@ -149,6 +149,17 @@ Placed timing is at SS with ideal clocks, 5% derates and 30 ps of setup uncertai
      - 0 router markers; SIGNOFF PASS, 28 checks; every own check and failing case passes
      - 41,673
      - R7_make_signoff
+   * - V1
+     - a033aa2, R7's build, release commit 98266f7 (``v1.0``)
+     - ``signoff run --release`` on R7's databases
+     - 100,800 on the final layout
+     - 19.6 (sign-off)
+     - 0.0
+     - +3.0 ps (sign-off, worst corner)
+     - none
+     - SIGNOFF PASS, 29 checks with ``record``; nothing open
+     - 41,673
+     - V1_release
    * - C1, C2, C3
      - a033aa2, flow 3cb81bb, 06a07ec and a8110ef
      - CI placement, neither timing-driven nor routability-driven (``make ci``)

@@ -10,6 +10,10 @@ The routed and filled design of run R7 (one `make signoff` from a fresh clone of
 
 Run R7 (record runs/R7_make_signoff.rst) is the closing run: one `make signoff` from a fresh clone of commit 6b5435f with an empty build folder, at the Makefile's pinned thread counts. Sign-off gave SIGNOFF PASS with 28 checks passed, and every project check and every failing case passed beside it. The block is signed off at its targets. R7's final DEF, netlists and views are identical to those of run R6 (commit a8110ef), and its GDS differs only in its date fields. R6's own sign-off had failed only on two rows of `signoff/pending` that nothing failed under any more.
 
+## Release 1.0
+
+Release 1.0 is commit 98266f7, tagged `v1.0`. `signoff run signoff/nilgiri_itic.toml --release` on run R7's build (run V1, record runs/V1_release.rst) gave SIGNOFF PASS with 29 checks passed, `record` among them, and nothing open. `signoff/pending` has no row, so no target is open. The open items below are outside the targets.
+
 ## Targets
 
 Every figure is from run R7 (commit 6b5435f, RTL a033aa2) unless the row names another run. R7's record is runs/R7_make_signoff.rst; the sign-off figures are in runs/signoff.csv.
@@ -47,6 +51,10 @@ The requirements estimate about 50,000 placed cells. `LANES` = 3 is fixed by the
 
 ## Closed and open
 
+Closed in run V1:
+
+- Release 1.0. `signoff run --release` on R7's build gave SIGNOFF PASS with nothing open, and commit 98266f7 is tagged `v1.0` (record runs/V1_release.rst).
+
 Closed in run R7:
 
 - The closing run. One `make signoff` from a clean checkout gave SIGNOFF PASS, with every project check passing (record runs/R7_make_signoff.rst).
@@ -60,9 +68,11 @@ Closed in run R6:
 
 Open:
 
-- Release 1.0: `signoff run --release` on run R7's build and the tag `v1.0` have not run yet.
 - The mutant survivors `lane_select` (proved unable to change an output by `make formal`), `gradient_on` and `done_a_seen`, with their reasons in the verification plan.
 - The timing views carry no derate, so they read about 5% of each port arc more slack than sign-off's flat timing (integration notes, section "Port timing"). They carry no maximum capacitance or transition, and there is no TT view.
+- The abstract LEF, the SPEF and the hand-off SDCs are not read by sign-off or by a project check.
+- Hold slack inside the block is +3.0 ps at FF. The views hold no internal paths, so the chip should time the block flat for hold at FF (integration notes, section "Open items").
+- The leaf clock nets are routed as signals and mostly stay on M2 and M3. The tree is balanced again on the global routes to allow for it (record runs/R6_clock_routing.rst).
 - CI takes about a minute over the requirements' aim of 20 minutes.
 
 ## Sustained load
