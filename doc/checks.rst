@@ -161,6 +161,8 @@ The checks ran on run R6's final database and netlist at commit 77515bd, in a cl
 
 ``make view-budgets`` and its failing case ran on run R6's views at commit 6971cd4, and the check again on run R7's views with the same figures. Every port group passed at SS and FF (table in the integration notes, section "Port timing"), and the failing case failed with ``FAIL view_budgets ss rb_ready: setup slack -905.6 ps against the 650 ps output budget``. The check takes about 4 minutes, most of it in the two sessions that measure the mean clock arrival.
 
+At commit 3689c5c the clock-skew, group-slack and view-budget checks took their library loading, extraction and input checks from one shared file, ``scripts/check_common.tcl``. The three checks and their failing cases ran again on run R7's final database and views in a clone of that commit, and each gave the same lines as before, the failing cases included. A missing ``FLOW_HOME``, an unknown platform folder, a missing constraints file and an empty ``DATABASE`` each made a check fail with its own line.
+
 Scan-enable report
 ------------------
 
