@@ -123,3 +123,49 @@ user 53m58.3s). The function checks passed (lock, design, bench, coverage, mutan
 passed, every failing case failed as expected, and the early sign-off gave SIGNOFF PARTIAL with lock, placement,
 exceptions, constrained and sdc passing. The mutant check named two survivors in this run, ``lane_select`` in track B
 and ``gradient_on`` in track A's lane 2.
+
+C4: six threads a job
+---------------------
+
+CI runs on the build machine by itself, so ``make ci`` now gives each of its two jobs six threads in place of two.
+``.ci/run`` from a fresh clone of commit 3689c5c, with an empty build folder and an empty home and nothing else
+running, took 1,194 s (19 min 54 s) with exit status 0. The parts, read from the times of the databases and reports:
+
+.. list-table::
+   :header-rows: 1
+
+   * - part
+     - C2, two threads a job
+     - C4, six threads a job
+   * - function checks (lock, design, bench, coverage, mutants)
+     - 14 min 53 s
+     - 6 min 14 s
+   * - synthesis, with the library copies
+     - 8 min 30 s
+     - 9 min 35 s
+   * - floorplan, power grid
+     - 3 min 5 s
+     - 3 min 17 s
+   * - CI placement
+     - 3 min 49 s
+     - 3 min 37 s
+   * - early sign-off
+     - 5 min 36 s
+     - 3 min 25 s
+   * - ``.ci/run``
+     - 21 min 6 s
+     - 19 min 54 s
+
+Synthesis runs on one thread and is the largest part of the critical path, and the placement gains little from more
+threads. The CI placement gave the same group slack as in C1 (``clk`` -14.1 ps, TNS -48.2 ps). Every check passed and
+every failing case failed as expected:
+
+.. code-block:: text
+
+   PASS  mutants      2 of 2 items passed, 373 s
+   formal-bad: the proof failed as expected
+   check-constraints-bad: both stage checks failed as expected
+   PASS scan: 16 chains of 929 to 930 flops, 14871 flops in all
+   check-floorplan-bad: the check failed as expected
+   PASS  constrained  19 of 19 items passed, 187 s
+   SIGNOFF PARTIAL nilgiri_itic (not signed off): 5 passed; not run: design, bench, coverage, ...

@@ -160,9 +160,9 @@ Placed timing is at SS with ideal clocks, 5% derates and 30 ps of setup uncertai
      - SIGNOFF PASS, 29 checks with ``record``; nothing open
      - 41,673
      - V1_release
-   * - C1, C2, C3
-     - a033aa2, flow 3cb81bb, 06a07ec and a8110ef
-     - CI placement, neither timing-driven nor routability-driven (``make ci``)
+   * - C1, C2, C3, C4
+     - a033aa2, flow 3cb81bb, 06a07ec, a8110ef and 3689c5c
+     - CI placement, neither timing-driven nor routability-driven (``make ci``; C4 at six threads a job, 19 min 54 s)
      - 97,739
      - -14.1 (CI placement, not a release figure)
      - -48.2

@@ -45,7 +45,7 @@ Every figure is from run R7 (commit 6b5435f, RTL a033aa2) unless the row names a
 | outline | 3:2, north edge long | core 250.560 x 166.320 um (1.5065:1) | R7, 6b5435f |
 | bench, coverage, mutants | pass; 90% of lines and branches; 85% and 70% of mutants | pass; 99.8% of lines, 99.1% of branches; 28 of 30 and 19 of 20 mutants caught, one proved equivalent, 3 survivors listed in the verification plan | R7, 6b5435f |
 | window cycles at `LANES` = 2 (project simulation) | none (2 lanes miss the target) | 19,341 | `make sim-lanes2`, a033aa2 |
-| `make ci` time | about 20 minutes | 21 min 13 s from a fresh clone (run C3) | C3, a8110ef |
+| `make ci` time | about 20 minutes | 19 min 54 s from a fresh clone (run C4) | C4, 3689c5c |
 
 The requirements estimate about 50,000 placed cells. `LANES` = 3 is fixed by the throughput target, and the netlist has 97,739 cells at synthesis; the block specification, section "Planned size", gives the breakdown by unit. Run R7's final layout has 100,800 cells, taps, fill and macros aside, of which 5,433 are hold buffers. The block is one flat level, so its sign-off timing is already flat, and no hierarchical timing applies.
 
@@ -64,7 +64,7 @@ Closed in run R6:
 - Clock routing. The tree's leaf clusters are bounded, clock pins over 60 ps at SS after global routing get a leaf buffer of their own, and the tree is balanced again on the global routes (record runs/R6_clock_routing.rst). Skew on the final layout fell from 84.9 to 47.6 ps at SS, and the worst clock-pin slew at TT from 68.5 to 42.9 ps.
 - Hold buffers on the scan chains. The chains are stitched again by leaf clock net after the tree (record runs/R6_chain_order.rst): hold buffers fell from 11,004 to 5,433 and the final cells from 106,320 to 100,800.
 - Scan-enable timing. The shift mode times `scan_en` against its port budget (record runs/S2_scan_enable.rst), and hold repair now covers its SE pins: shift-mode hold is +3.0 ps at FF, against -24.6 ps on R5's layout.
-- CI time: 21 minutes (run C3), from 65 minutes in P3 (record runs/C1_ci_split.rst).
+- CI time: 19 minutes 54 seconds (run C4), from 65 minutes in P3 (record runs/C1_ci_split.rst).
 
 Open:
 
@@ -73,7 +73,6 @@ Open:
 - The abstract LEF, the SPEF and the hand-off SDCs are not read by sign-off or by a project check.
 - Hold slack inside the block is +3.0 ps at FF. The views hold no internal paths, so the chip should time the block flat for hold at FF (integration notes, section "Open items").
 - The leaf clock nets are routed as signals and mostly stay on M2 and M3. The tree is balanced again on the global routes to allow for it (record runs/R6_clock_routing.rst).
-- CI takes about a minute over the requirements' aim of 20 minutes.
 
 ## Sustained load
 
@@ -81,7 +80,7 @@ The three `stalls` runs of the bench (`+test=stalls`, seeds 1, 2 and 3, at `LANE
 
 ## Hand-off views
 
-`make views` builds every stage that is not up to date and then the views, all under `build/`; from a clean checkout that is about 4.5 hours on this machine.
+`make views` builds every stage that is not up to date and then the views, all under `build/`; from a clean checkout that took about 4 hours 45 minutes in run R7.
 
 | view | file under `build/` |
 |---|---|
@@ -134,4 +133,4 @@ The timing ECO's `ECO_REPAIR` is `vt` by default (hold repair by threshold swaps
 
 ## CI
 
-CI runs `.ci/run`, which installs the Debian packages it needs, checks for the EDA tools and the ASAP7 platform, and runs `make ci` as two jobs of two threads each. Synthesis, floorplan and power grid are the release stages. The CI placement (`flow/place_ci.tcl`) is the release placement with global placement neither timing-driven nor routability-driven, and it is written to `build/place_ci`, which no later stage reads. Its slack is therefore not the release figure (-14.1 ps at SS against the release placement's +55.7 ps), and CI judges no placed slack. Run C3 (commit a8110ef, from a fresh clone with an empty build folder and home) took 21 minutes 13 seconds, about a minute over the requirements' aim of 20; run P3, with the release placement and the parts one after another, took 65 minutes. CI does not run the tree, routing, the full sign-off or the project's checks on the final layout: those run in `make signoff`, about five and a half hours.
+CI runs `.ci/run`, which installs the Debian packages it needs, checks for the EDA tools and the ASAP7 platform, and runs `make ci` as two jobs of six threads each. Synthesis, floorplan and power grid are the release stages. The CI placement (`flow/place_ci.tcl`) is the release placement with global placement neither timing-driven nor routability-driven, and it is written to `build/place_ci`, which no later stage reads. Its slack is therefore not the release figure (-14.1 ps at SS against the release placement's +55.7 ps), and CI judges no placed slack. Run C4 (commit 3689c5c, from a fresh clone with an empty build folder and home, nothing else running) took 19 minutes 54 seconds, within the requirements' aim of 20, and run C3 at two threads a job took 21 minutes 13 seconds. Run P3, with the release placement and the parts one after another, took 65 minutes. Synthesis, on one thread, is 9.5 minutes of the critical path. CI does not run the tree, routing, the full sign-off or the project's checks on the final layout: those run in `make signoff`, about 5 hours 40 minutes (run R7: 5 h 37 min).
