@@ -55,6 +55,10 @@ Closed in run V1:
 
 - Release 1.0. `signoff run --release` on R7's build gave SIGNOFF PASS with nothing open, and commit 98266f7 is tagged `v1.0` (record runs/V1_release.rst).
 
+Closed in runs C1 to C4:
+
+- CI time. `make ci` took 19 minutes 54 seconds in run C4, from 65 minutes in run P3 (record runs/C1_ci_split.rst).
+
 Closed in run R7:
 
 - The closing run. One `make signoff` from a clean checkout gave SIGNOFF PASS, with every project check passing (record runs/R7_make_signoff.rst).
@@ -64,7 +68,6 @@ Closed in run R6:
 - Clock routing. The tree's leaf clusters are bounded, clock pins over 60 ps at SS after global routing get a leaf buffer of their own, and the tree is balanced again on the global routes (record runs/R6_clock_routing.rst). Skew on the final layout fell from 84.9 to 47.6 ps at SS, and the worst clock-pin slew at TT from 68.5 to 42.9 ps.
 - Hold buffers on the scan chains. The chains are stitched again by leaf clock net after the tree (record runs/R6_chain_order.rst): hold buffers fell from 11,004 to 5,433 and the final cells from 106,320 to 100,800.
 - Scan-enable timing. The shift mode times `scan_en` against its port budget (record runs/S2_scan_enable.rst), and hold repair now covers its SE pins: shift-mode hold is +3.0 ps at FF, against -24.6 ps on R5's layout.
-- CI time: 19 minutes 54 seconds (run C4), from 65 minutes in P3 (record runs/C1_ci_split.rst).
 
 Open:
 
