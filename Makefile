@@ -127,12 +127,13 @@ check-constraints-bad: $(BUILD)/synth/nilgiri_itic.v
 
 FORCE:
 
-# lane_select proof
-# k-induction on itic_track at both lane counts, a few seconds each. The bad case is a copy of the track that also
+# lane_select and pass_done proofs
+# k-induction at both lane counts, a few seconds each. The lane_select bad case is a copy of the track that also
 # issues a preamble read in cycle 84, where lane 0 requests its second word, and the proof must fail on its
-# lane_select property.
+# lane_select property. The pass_done bad case ends a pass on a load data bit, and the pair must then differ.
 FORMAL := $(BUILD)/formal
 FORMAL_BAD := $(FORMAL)/bad
+FORMAL_BAD_PAIR := $(FORMAL)/bad_pair
 
 .PHONY: formal formal-bad
 
@@ -140,6 +141,8 @@ formal:
 	mkdir -p $(FORMAL)
 	cd formal && timeout 600 sby -f lane_select.sby -d $(abspath $(FORMAL))/lane_select lanes3
 	cd formal && timeout 600 sby -f lane_select.sby -d $(abspath $(FORMAL))/lane_select_lanes2 lanes2
+	cd formal && timeout 600 sby -f pass_done_pair.sby -d $(abspath $(FORMAL))/pass_done_pair lanes3
+	cd formal && timeout 600 sby -f pass_done_pair.sby -d $(abspath $(FORMAL))/pass_done_pair_lanes2 lanes2
 
 formal-bad:
 	rm -rf $(FORMAL_BAD)
@@ -153,7 +156,19 @@ formal-bad:
 	! (cd $(FORMAL_BAD)/formal && timeout 600 sby -f lane_select.sby -d ../run lanes3) > $(FORMAL_BAD)/run.log 2>&1
 	line=$$(grep -n 'assert (mutant_select == lane_select)' formal/lane_select_check.sv | cut -d: -f1); \
 	grep "failed assertion .*lane_select_check.sv:$$line\." $(FORMAL_BAD)/run.log
-	@echo "formal-bad: the proof failed as expected"
+	rm -rf $(FORMAL_BAD_PAIR)
+	mkdir -p $(FORMAL_BAD_PAIR)/rtl $(FORMAL_BAD_PAIR)/tb/models $(FORMAL_BAD_PAIR)/formal
+	cp rtl/itic_clock_gate.v rtl/itic_lane.v rtl/itic_lms.v $(FORMAL_BAD_PAIR)/rtl/
+	sed 's/(cycle >= DONE_CYCLE) & ~writes_pending/((cycle >= DONE_CYCLE) | ld_data[0]) \& ~writes_pending/' \
+	  rtl/itic_track.v > $(FORMAL_BAD_PAIR)/rtl/itic_track.v
+	! cmp -s rtl/itic_track.v $(FORMAL_BAD_PAIR)/rtl/itic_track.v
+	cp tb/models/ICGx1_ASAP7_75t_R.v $(FORMAL_BAD_PAIR)/tb/models/
+	cp formal/pass_done_pair.sby formal/pass_done_pair.sv $(FORMAL_BAD_PAIR)/formal/
+	! (cd $(FORMAL_BAD_PAIR)/formal && timeout 600 sby -f pass_done_pair.sby -d ../run lanes3) \
+	  > $(FORMAL_BAD_PAIR)/run.log 2>&1
+	line=$$(grep -n 'assert (pass_done_a == pass_done_b)' formal/pass_done_pair.sv | cut -d: -f1); \
+	grep "failed assertion .*pass_done_pair.sv:$$line\." $(FORMAL_BAD_PAIR)/run.log
+	@echo "formal-bad: both proofs failed as expected"
 
 # simulation, the project's own checks and the stages after placement
 include tb/sim.mk

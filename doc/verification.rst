@@ -328,9 +328,9 @@ Commands
    * - ``python3 model/itic_model.py``
      - the model's self-checks
    * - ``make formal``
-     - the ``lane_select`` proof of section Mutant survivors at both lane counts, under ``build/formal`` (about 10 s, run by CI)
+     - the ``lane_select`` and ``pass_done`` proofs of section Mutant survivors at both lane counts, under ``build/formal`` (about 20 s, run by CI)
    * - ``make formal-bad``
-     - the same proof on a damaged copy of the track, which must fail (run by CI)
+     - each proof on a damaged copy of the track, which must fail on its property (run by CI)
 
 Each run's log is ``build/sim/lanes3/test=NAME.log``. A run passes when its last line is ``BENCH PASS`` and no line says ``BENCH FAIL`` or ``%Error``.
 
@@ -426,13 +426,14 @@ Known weaknesses
 * The idle memory check rests on the project's macro models and on the block specification, not on the ports. It covers the sample and decision macros only. Tap-memory accesses are not counted, and the pins of a macro in a netlist are checked only through the same models.
 * The sustained-load figures come from that one case, with three windows and one back-to-back pair. Stall patterns that follow the block's buffer levels are not run.
 * The ``lane_select`` proof assumes that no pass starts while one runs. That rule of the sequencer is exercised by every window of the bench but is not proved.
+* The ``pass_done`` proof covers the two tracks only. That the sequencer then cannot tell ``done_a_seen`` stuck at 1 from the RTL follows from its three lines on those registers, which are read, not proved.
 
 Mutant survivors
 ----------------
 
 The sign-off mutant check passes its bars. Its latest draw, without the ``edges`` and ``cuts`` runs, left the six survivors below, with 27 of 30 caught over all modules and 17 of 20 in control logic. With those two runs, 28 of 30 and 18 of 20 are caught, and four survivors remain. The ``idle`` run leaves the same figures and the same four survivors. Three of them cannot change an output under legal inputs, and one of these three (``lane_select``) now rests on a finished proof. The fourth changes no output in any run, but it breaks the idle rule of the block specification, and the idle memory check catches it in ``idle`` and ``config``.
 
-The sign-off mutant check was run again on the bench with the idle memory check (``signoff run`` with ``--only mutants``, 880 s on 2 threads). It catches 28 of 30 mutants over all modules, with one more proved equivalent, and 19 of 20 in control logic. The ``running`` mutant is now caught, by ``config``, the first run in sign-off's order that fails on it, and three survivors remain: ``lane_select``, ``gradient_on`` and ``done_a_seen``.
+The sign-off mutant check was run again on the bench with the idle memory check (``signoff run`` with ``--only mutants``, 880 s on 2 threads). It catches 28 of 30 mutants over all modules, with one more proved equivalent, and 19 of 20 in control logic. The ``running`` mutant is now caught, by ``config``, the first run in sign-off's order that fails on it, and three survivors remain: ``lane_select``, ``gradient_on`` and ``done_a_seen``. ``lane_select`` and the track property behind ``done_a_seen`` are proved by ``make formal``, and ``gradient_on`` rests on the reasoning below.
 
 .. list-table::
    :header-rows: 1
@@ -449,6 +450,6 @@ The sign-off mutant check was run again on the bench with the idle memory check 
    * - ``gradient_on`` stuck at 1 in the last lane of track A
      - None can. The lane then adds a gradient term in every enabled cycle while adapting, not only at its own offsets. Every block sum restarts from zero in cycle 69 + 8q, and the LMS unit takes it only in cycle 77 + 8q for q = 0 to S/8 - 1, so the terms added before cycle 69 or after cycle S + 68 never reach a sum that is taken. This holds in every lane, whatever the tail samples.
    * - ``done_a_seen`` stuck at 1 in the sequencer
-     - None can. The two tracks are instances of one module with the same control inputs (reset, enable, pass start and number, load and unload strobes), and their pass-done pulse depends on control state only, never on samples, taps or decisions. Both pulse in the same cycle of every pass, also with input gaps, output stalls or a reset in mid-pass, so waiting for track B alone is the same as waiting for both.
+     - None can, with the track property proved by ``make formal``. The two tracks are instances of one module with the same control inputs (reset, enable, pass start and number, load and unload strobes), and their pass-done pulse depends on control state only, never on samples, taps or decisions. Both pulse in the same cycle of every pass, also with input gaps, output stalls or a reset in mid-pass, so waiting for track B alone is the same as waiting for both. The proof (``formal/pass_done_pair.sv``) takes two ``itic_track`` instances with shared control inputs and separate, free data inputs, and shows by k-induction (SymbiYosys, yices, depth 8) that their ``pass_done`` are equal in every state reached after a reset, at ``LANES`` = 3 and 2 in about 5 s each. It makes no assumption on the inputs, so a pass start during a pass, ``scan_en`` and any load or unload strobe are covered. The lemmas are that the two tracks agree on their reset and enable copies, pass counter, word counts, read issue, write-buffer and merge flags, and on each lane's run, step, position and word-request state, with the registers that have no reset compared only while they are in use. After pruning, the inputs left in the cone of ``pass_done`` are ``clk``, ``scan_en``, ``rst_in``, ``en_in``, ``pass_start``, ``pass_num``, ``ld_we``, ``ld_word``, ``ul_re`` and ``ul_word``, and no data input. The sequencer resets and clears ``done_a_seen`` and ``done_b_seen`` together and sets each on its track's pulse, so the two registers stay equal and the mutant leaves ``passes_done`` unchanged. ``make formal-bad`` runs the proof on a copy of the track whose pass also ends on bit 0 of ``ld_data``, and the base case fails on the equality at step 7.
    * - bit 0 of the constant that ``running`` takes at the end of a pass inverted in track B, so that it stays set
      - ``idle`` and ``config``, by the idle memory check. Track B's cycle counter runs on after the pass and wraps after 8,192 enabled cycles, and track B then repeats the preamble reads and the row writes of a pass while no window is in flight. On a copy of the RTL with this change in track B alone and the RTL's assertions removed, as the mutant check reads it, ``idle`` fails with ``ERROR cycle 121692: 1 sample-macro and 0 decision-macro accesses with no window in flight, idle since 117458``, 4,234 cycles into an idle stretch, and ``config`` fails in its stretch of 65,537 cycles. ``workload``, ``stalls`` seed 1 and ``reset`` still pass with it. With the assertions kept, as in ``make sim``, the track's own check that no pass starts while one runs also fails at the next pass start. Before the idle check, no run caught it. The pass does not get longer, since track B still pulses pass done in the same cycle as track A, and the window stays at 13,709 cycles with the mutant. The cycle counter of track B runs on after the pass and wraps after 8,192 enabled cycles, and track B then repeats the preamble reads of a pass. The enable stays high while the block is idle, so cycles with ``rb_valid`` low advance the counter as dropped beats do. Such a read changes an output only when it meets a load write to the same sample macro, which it drops. That needs an idle period before a window that places a wrap inside the next load (5 of the 12 lengths from 3,500 to 3,511 dropped beats between two windows show it). The idle lengths of ``idle`` are drawn without regard to the counter. Without the idle check the run passes with the mutant, since track B's counter wraps four times at ``LANES`` = 3 and never inside a load, the nearest 7 cycles after the last load write of the window that follows the idle period of 2,432 cycles. No document defines the counter, so no run is built on it, and the idle check needs only a stretch longer than 8,192 cycles.
