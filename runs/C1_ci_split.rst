@@ -169,3 +169,7 @@ every failing case failed as expected:
    check-floorplan-bad: the check failed as expected
    PASS  constrained  19 of 19 items passed, 187 s
    SIGNOFF PARTIAL nilgiri_itic (not signed off): 5 passed; not run: design, bench, coverage, ...
+
+A second ``.ci/run`` from a fresh clone of commit debe5d6, which adds the ``pass_done`` proof and its failing case
+to ``make formal`` and ``make formal-bad``, took 1,097 s (18 min 17 s) with exit status 0, beside a formal run of at
+most four threads. All four proofs passed and both failing cases failed as expected.
