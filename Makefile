@@ -170,6 +170,45 @@ formal-bad:
 	grep "failed assertion .*pass_done_pair.sv:$$line\." $(FORMAL_BAD_PAIR)/run.log
 	@echo "formal-bad: both proofs failed as expected"
 
+# gradient_on proof
+# A lane against a sed-made copy whose gradient_on is stuck at 1, in every lane position at both lane counts. The
+# tasks that compare every other register take about 2 minutes each, so the proof runs outside CI, in about 11
+# minutes. The bad case also moves the copy's block restart by one cycle, and the induction step must fail on the
+# equal sums.
+FORMAL_GRADIENT := $(FORMAL)/gradient_on
+FORMAL_BAD_GRADIENT := $(FORMAL)/bad_gradient
+GRADIENT_TASKS := lanes3_lane0 lanes3_lane1 lanes3_lane2 lanes2_lane0 lanes2_lane1
+GRADIENT_MUTANT := sed -e 's/^module itic_lane /module itic_lane_gradient_on /' \
+  -e "s/gradient_on <= own_on;/gradient_on <= 1'b1;/"
+
+.PHONY: formal-gradient formal-gradient-bad
+
+# gradient_on copy: folder, extra sed arguments, number of changed lines
+define gradient_copy
+	rm -rf $(1)
+	mkdir -p $(1)/rtl $(1)/tb/models $(1)/formal
+	cp rtl/itic_clock_gate.v rtl/itic_lane.v rtl/itic_lms.v $(1)/rtl/
+	$(GRADIENT_MUTANT) $(2) rtl/itic_lane.v > $(1)/rtl/itic_lane_gradient_on.v
+	test $$(diff rtl/itic_lane.v $(1)/rtl/itic_lane_gradient_on.v | grep -c '^>') -eq $(3)
+	cp tb/models/ICGx1_ASAP7_75t_R.v $(1)/tb/models/
+	cp formal/gradient_on_pair.sby formal/gradient_on_pair.sv $(1)/formal/
+endef
+
+formal-gradient:
+	$(call gradient_copy,$(FORMAL_GRADIENT),,2)
+	cd $(FORMAL_GRADIENT)/formal && for task in $(GRADIENT_TASKS); do \
+	  timeout 600 sby -f gradient_on_pair.sby -d ../$${task}_gradient $${task}_gradient || exit 1; \
+	  timeout 600 sby -f gradient_on_pair.sby -d ../$${task}_others $${task}_others || exit 1; \
+	done
+
+formal-gradient-bad:
+	$(call gradient_copy,$(FORMAL_BAD_GRADIENT),-e "s/block_start = (cycle\[2:0\] == 3'd5)/block_start = (cycle[2:0] == 3'd6)/",3)
+	! (cd $(FORMAL_BAD_GRADIENT)/formal && timeout 600 sby -f gradient_on_pair.sby -d ../run lanes3_lane2_gradient) \
+	  > $(FORMAL_BAD_GRADIENT)/run.log 2>&1
+	line=$$(grep -n 'if (reset_seen & adapting & ((running' formal/gradient_on_pair.sv | cut -d: -f1); \
+	grep "failed assertion .*gradient_on_pair.sv:$$((line + 1))\." $(FORMAL_BAD_GRADIENT)/run.log
+	@echo "formal-gradient-bad: the proof failed as expected"
+
 # simulation, the project's own checks and the stages after placement
 include tb/sim.mk
 include scripts/checks.mk

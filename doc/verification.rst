@@ -331,6 +331,10 @@ Commands
      - the ``lane_select`` and ``pass_done`` proofs of section Mutant survivors at both lane counts, under ``build/formal`` (about 20 s, run by CI)
    * - ``make formal-bad``
      - each proof on a damaged copy of the track, which must fail on its property (run by CI)
+   * - ``make formal-gradient``
+     - the ``gradient_on`` proof of section Mutant survivors in every lane position at both lane counts, under ``build/formal/gradient_on`` (about 11 min, not run by CI)
+   * - ``make formal-gradient-bad``
+     - the same proof on a copy of the lane with its block restart moved, which must fail (not run by CI)
 
 Each run's log is ``build/sim/lanes3/test=NAME.log``. A run passes when its last line is ``BENCH PASS`` and no line says ``BENCH FAIL`` or ``%Error``.
 
@@ -426,6 +430,7 @@ Known weaknesses
 * The idle memory check rests on the project's macro models and on the block specification, not on the ports. It covers the sample and decision macros only. Tap-memory accesses are not counted, and the pins of a macro in a netlist are checked only through the same models.
 * The sustained-load figures come from that one case, with three windows and one back-to-back pair. Stall patterns that follow the block's buffer levels are not run.
 * The ``lane_select`` proof assumes that no pass starts while one runs. That rule of the sequencer is exercised by every window of the bench but is not proved.
+* The ``gradient_on`` proof assumes that ``adapt`` and ``pass_num`` hold from the start of a pass to the last block sum taken. The sequencer's RTL meets this, which is read, not proved. Its failing case fails in the induction step on a lemma, and no trace to a sum that is taken was produced.
 * The ``pass_done`` proof covers the two tracks only. That the sequencer then cannot tell ``done_a_seen`` stuck at 1 from the RTL follows from its three lines on those registers, which are read, not proved.
 
 Mutant survivors
@@ -433,7 +438,7 @@ Mutant survivors
 
 The sign-off mutant check passes its bars. Its latest draw, without the ``edges`` and ``cuts`` runs, left the six survivors below, with 27 of 30 caught over all modules and 17 of 20 in control logic. With those two runs, 28 of 30 and 18 of 20 are caught, and four survivors remain. The ``idle`` run leaves the same figures and the same four survivors. Three of them cannot change an output under legal inputs, and one of these three (``lane_select``) now rests on a finished proof. The fourth changes no output in any run, but it breaks the idle rule of the block specification, and the idle memory check catches it in ``idle`` and ``config``.
 
-The sign-off mutant check was run again on the bench with the idle memory check (``signoff run`` with ``--only mutants``, 880 s on 2 threads). It catches 28 of 30 mutants over all modules, with one more proved equivalent, and 19 of 20 in control logic. The ``running`` mutant is now caught, by ``config``, the first run in sign-off's order that fails on it, and three survivors remain: ``lane_select``, ``gradient_on`` and ``done_a_seen``. ``lane_select`` and the track property behind ``done_a_seen`` are proved by ``make formal``, and ``gradient_on`` rests on the reasoning below.
+The sign-off mutant check was run again on the bench with the idle memory check (``signoff run`` with ``--only mutants``, 880 s on 2 threads). It catches 28 of 30 mutants over all modules, with one more proved equivalent, and 19 of 20 in control logic. The ``running`` mutant is now caught, by ``config``, the first run in sign-off's order that fails on it, and three survivors remain: ``lane_select``, ``gradient_on`` and ``done_a_seen``. ``lane_select`` and the track property behind ``done_a_seen`` are proved by ``make formal``, and ``gradient_on`` by ``make formal-gradient``.
 
 .. list-table::
    :header-rows: 1
@@ -448,7 +453,7 @@ The sign-off mutant check was run again on the bench with the idle memory check 
    * - a lane's read-request condition stuck at 0 in the logic of ``lane_select`` of track B, for lane 0
      - None can, proved by ``make formal``. With the condition false, ``lane_select`` keeps the value set before it in the same block, which is 0 except in a preamble read. Preamble reads are issued in cycles 0 and 1 of a pass, and lane 0 requests words only from cycle 49 on, so the value is always 0, the number of lane 0. The sign-off proof did not finish on the full design, so the proof is made on ``itic_track``, the smallest unit that holds both the request and the preamble. It shows by k-induction (SymbiYosys, yices, depth 8 half-cycle steps with the clock gates modelled) that in every state reached after a reset ``lane_select`` equals its value with lane 0's condition removed. It passes at ``LANES`` = 3 and 2 in about 5 s each. The lemmas are that lane 0's copies of reset and enable equal the track's, that lane 0 runs in step with the track's cycle counter up to cycle S + 68 and steps only up to S + 63, and that its word request is high only from cycle 49 on. The one input assumption is the track's own check that no pass starts while one runs, which the sequencer meets by starting a pass only after both pass-done pulses. The proof does not cover that assumption, which the bench exercises in every window. ``make formal-bad`` runs the proof on a copy of the track that also issues a preamble read in cycle 84, where lane 0 requests its second word, and the induction step fails on the ``lane_select`` property. A simulation of that copy of the track alone gives ``lane_select`` 0 in cycle 84 against 2 with the condition stuck at 0, so the failure is real.
    * - ``gradient_on`` stuck at 1 in the last lane of track A
-     - None can. The lane then adds a gradient term in every enabled cycle while adapting, not only at its own offsets. Every block sum restarts from zero in cycle 69 + 8q, and the LMS unit takes it only in cycle 77 + 8q for q = 0 to S/8 - 1, so the terms added before cycle 69 or after cycle S + 68 never reach a sum that is taken. This holds in every lane, whatever the tail samples.
+     - None can, proved by ``make formal-gradient``. The mutant's ``gradient_on`` is set from cycle 2 of a pass and stays set after the pass, so the lane adds a gradient term in every enabled cycle while adapting, also before cycle 69 and between passes. The LMS unit takes the block sums through the clock enable of its ``total`` register, which is high in the enabled cycles 77 + 8q, for q = 0 to S/8 - 1, of a pass that is adapting. Every block sum restarts from zero in cycle 69 + 8q, so the terms added before cycle 69 never reach a sum that is taken. The last sum is taken in cycle S + 69, after the lane has stopped its counter at that value, and the term that the mutant adds at that edge lands after the sum is taken. The argument holds only if ``adapt`` and ``pass_num`` keep their values from the start of a pass to the last sum taken. A pass that is not adapting in cycle 69 and adapting later would take a sum that was never restarted, and the two copies would then differ. The sequencer writes ``adapt`` only in its idle state or in reset, and changes ``pass_num`` only in load drain or after both pass-done pulses, which follow the last cycle of the LMS unit, so the condition is met. The proof (``formal/gradient_on_pair.sv``) takes a lane and a copy made from it by sed with ``gradient_on`` stuck at 1, with shared inputs, and an LMS unit on the same control inputs for its capture timing. One task per lane shows by k-induction (SymbiYosys, yices, depth 8) that in every state reached after a reset the two block sums are equal in every cycle in which the LMS unit takes them, and that this condition, written from the lane's counter, equals the clock enable of ``total``. The lemmas are that the lane and LMS counters run in step, that ``gradient_on`` of the lane is set in cycles 69 to S + 68 and that of the copy from cycle 2, and that the two sums are equal from cycle 70 while adapting. The one input assumption is the condition on ``adapt`` and ``pass_num`` above, and no assumption is made on ``pass_start`` or ``scan_en``. A second task per lane shows (depth 3) that every other register and output of the two copies is equal in every cycle, given that both power up in the same state, and the sum tasks assume this result. The tasks cover lanes 0 to 2 at ``LANES`` = 3 and lanes 0 and 1 at ``LANES`` = 2, and take about 8 s for each sum task and 2 min for each of the others. ``make formal-gradient-bad`` runs the sum task of lane 2 at ``LANES`` = 3 on a copy whose block restart also moves to ``cycle[2:0]`` = 6, and the induction step fails on the equality of the sums from cycle 70.
    * - ``done_a_seen`` stuck at 1 in the sequencer
      - None can, with the track property proved by ``make formal``. The two tracks are instances of one module with the same control inputs (reset, enable, pass start and number, load and unload strobes), and their pass-done pulse depends on control state only, never on samples, taps or decisions. Both pulse in the same cycle of every pass, also with input gaps, output stalls or a reset in mid-pass, so waiting for track B alone is the same as waiting for both. The proof (``formal/pass_done_pair.sv``) takes two ``itic_track`` instances with shared control inputs and separate, free data inputs, and shows by k-induction (SymbiYosys, yices, depth 8) that their ``pass_done`` are equal in every state reached after a reset, at ``LANES`` = 3 and 2 in about 5 s each. It makes no assumption on the inputs, so a pass start during a pass, ``scan_en`` and any load or unload strobe are covered. The lemmas are that the two tracks agree on their reset and enable copies, pass counter, word counts, read issue, write-buffer and merge flags, and on each lane's run, step, position and word-request state, with the registers that have no reset compared only while they are in use. After pruning, the inputs left in the cone of ``pass_done`` are ``clk``, ``scan_en``, ``rst_in``, ``en_in``, ``pass_start``, ``pass_num``, ``ld_we``, ``ld_word``, ``ul_re`` and ``ul_word``, and no data input. The sequencer resets and clears ``done_a_seen`` and ``done_b_seen`` together and sets each on its track's pulse, so the two registers stay equal and the mutant leaves ``passes_done`` unchanged. ``make formal-bad`` runs the proof on a copy of the track whose pass also ends on bit 0 of ``ld_data``, and the base case fails on the equality at step 7.
    * - bit 0 of the constant that ``running`` takes at the end of a pass inverted in track B, so that it stays set

@@ -71,7 +71,7 @@ Closed in run R6:
 
 Open:
 
-- The mutant survivors `lane_select` and `done_a_seen`, proved unable to change an output by `make formal` (for `done_a_seen`, the equal pass-done pulses of the two tracks are proved and the sequencer's step is read from its RTL), and `gradient_on`, argued in the verification plan but not proved.
+- The mutant survivors `lane_select`, `done_a_seen` and `gradient_on` stay in the sign-off mutant figures. Each is proved unable to change an output, `lane_select` and `done_a_seen` by `make formal` and `gradient_on` by `make formal-gradient`. For `done_a_seen` the equal pass-done pulses of the two tracks are proved and the sequencer's step is read from its RTL. The `gradient_on` proof assumes that `adapt` and `pass_num` hold through a pass, which the sequencer's RTL meets (verification plan, section "Mutant survivors").
 - The timing views carry no derate, so they read about 5% of each port arc more slack than sign-off's flat timing (integration notes, section "Port timing"). They carry no maximum capacitance or transition, and there is no TT view.
 - The abstract LEF, the SPEF and the hand-off SDCs are not read by sign-off or by a project check.
 - Hold slack inside the block is +3.0 ps at FF. The views hold no internal paths, so the chip should time the block flat for hold at FF (integration notes, section "Open items").
@@ -104,7 +104,7 @@ The integration notes (doc/integration.rst) give the pins, supply straps and IR 
 | `rtl/` | the Verilog, one module per file |
 | `model/` | the Python reference model and the generator of `tests/cases/` |
 | `tb/` | the self-checking testbench and the behavioural models of the macros and the clock-gate cell |
-| `formal/` | the `lane_select` and `pass_done` proofs |
+| `formal/` | the `lane_select`, `pass_done` and `gradient_on` proofs |
 | `constraints/` | one SDC per mode, `func` and `shift` |
 | `flow/` | Yosys and OpenROAD scripts, one per stage |
 | `scripts/` | the project's own checks and reports |
@@ -120,6 +120,7 @@ The project needs the `signoff` command installed on the build machine: it is th
 | command | what it does |
 |---|---|
 | `make ci` | the test command: `signoff run --only lock,design,bench,coverage,mutants` beside the flow through the CI placement (`make place-ci`), then `signoff run --early` on that database, the project's floorplan and scan check, its failing case, the failing cases of the stage constraint checks, and the `lane_select` and `pass_done` proofs (`make formal`) with their failing cases |
+| `make formal-gradient`, `make formal-gradient-bad` | the `gradient_on` proof in every lane position at both lane counts (about 11 minutes, outside CI) and its failing case |
 | `make sim`, `make sim-lanes2` | the bench at `LANES` = 3 and 2 |
 | `make cases` | regenerates `tests/cases/` from the reference model |
 | `make place` | synthesis, floorplan, power grid, placement with scan |
