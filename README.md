@@ -43,7 +43,7 @@ Every figure is from run R7 (commit 6b5435f, RTL a033aa2) unless the row names a
 | hold buffers | none set | 4,855 at the tree and 578 at global route (R5: 9,956 and 1,048) | R7, 6b5435f |
 | starting utilization | 54% | 54.18% | R7, 6b5435f |
 | outline | 3:2, north edge long | core 250.560 x 166.320 um (1.5065:1) | R7, 6b5435f |
-| bench, coverage, mutants | pass; 90% of lines and branches; 85% and 70% of mutants | pass; 99.8% of lines, 99.1% of branches; 28 of 30 and 19 of 20 mutants caught, one proved equivalent, 3 survivors, each proved unable to change an output (`make formal`, `make formal-gradient`, at 0bce016) | R7, 6b5435f |
+| bench, coverage, mutants | pass; 90% of lines and branches; 85% and 70% of mutants | pass; 99.8% of lines, 99.1% of branches; 28 of 30 and 19 of 20 mutants caught, one proved equivalent, 3 survivors, proved unable to change an output under the conditions that the verification plan states (`make formal`, `make formal-gradient`, at 0bce016) | R7, 6b5435f |
 | window cycles at `LANES` = 2 (project simulation) | none (2 lanes miss the target) | 19,341 | `make sim-lanes2`, a033aa2 |
 | `make ci` time | about 20 minutes | 19 min 54 s from a fresh clone (run C4), and 18 min 17 s at debe5d6 | C4, 3689c5c and debe5d6 |
 
