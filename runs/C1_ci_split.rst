@@ -173,3 +173,6 @@ every failing case failed as expected:
 A second ``.ci/run`` from a fresh clone of commit debe5d6, which adds the ``pass_done`` proof and its failing case
 to ``make formal`` and ``make formal-bad``, took 1,097 s (18 min 17 s) with exit status 0, beside a formal run of at
 most four threads. All four proofs passed and both failing cases failed as expected.
+
+A third, from a fresh clone of commit ad6047b, which adds ``make formal-gradient`` outside CI, took 1,056 s
+(17 min 36 s) with exit status 0 and the same results.

@@ -45,7 +45,7 @@ Every figure is from run R7 (commit 6b5435f, RTL a033aa2) unless the row names a
 | outline | 3:2, north edge long | core 250.560 x 166.320 um (1.5065:1) | R7, 6b5435f |
 | bench, coverage, mutants | pass; 90% of lines and branches; 85% and 70% of mutants | pass; 99.8% of lines, 99.1% of branches; 28 of 30 and 19 of 20 mutants caught, one proved equivalent, 3 survivors, proved unable to change an output under the conditions that the verification plan states (`make formal`, `make formal-gradient`, at 0bce016) | R7, 6b5435f |
 | window cycles at `LANES` = 2 (project simulation) | none (2 lanes miss the target) | 19,341 | `make sim-lanes2`, a033aa2 |
-| `make ci` time | about 20 minutes | 19 min 54 s from a fresh clone (run C4), and 18 min 17 s at debe5d6 | C4, 3689c5c and debe5d6 |
+| `make ci` time | about 20 minutes | 19 min 54 s from a fresh clone (run C4), 18 min 17 s at debe5d6 and 17 min 36 s at ad6047b | C4, 3689c5c, debe5d6 and ad6047b |
 
 The requirements estimate about 50,000 placed cells. `LANES` = 3 is fixed by the throughput target, and the netlist has 97,739 cells at synthesis; the block specification, section "Planned size", gives the breakdown by unit. Run R7's final layout has 100,800 cells, taps, fill and macros aside, of which 5,433 are hold buffers. The block is one flat level, so its sign-off timing is already flat, and no hierarchical timing applies.
 
