@@ -11,9 +11,9 @@ views: $(BUILD)/views/nilgiri_itic_ss.lib $(BUILD)/views/nilgiri_itic_ff.lib $(B
 
 # content stamps
 CTS_INPUTS = flow/cts.tcl flow/common.tcl flow/clock.tcl flow/restitch.tcl $(FUNC_SDC) $(BUILD)/place/nilgiri_itic.odb
-GROUTE_INPUTS = flow/groute.tcl flow/common.tcl flow/clock.tcl $(FUNC_SDC) $(BUILD)/cts/nilgiri_itic.odb
-DROUTE_INPUTS = flow/droute.tcl flow/common.tcl $(FUNC_SDC) $(BUILD)/groute/nilgiri_itic.odb
-ECO_INPUTS = flow/eco.tcl flow/common.tcl $(FUNC_SDC) $(BUILD)/route/nilgiri_itic.odb
+GROUTE_INPUTS = flow/groute.tcl flow/common.tcl flow/clock.tcl flow/routing.tcl $(FUNC_SDC) $(BUILD)/cts/nilgiri_itic.odb
+DROUTE_INPUTS = flow/droute.tcl flow/common.tcl flow/routing.tcl $(FUNC_SDC) $(BUILD)/groute/nilgiri_itic.odb
+ECO_INPUTS = flow/eco.tcl flow/common.tcl flow/routing.tcl $(FUNC_SDC) $(BUILD)/route/nilgiri_itic.odb
 FINAL_INPUTS = flow/finish.tcl flow/common.tcl $(BUILD)/eco/nilgiri_itic.odb
 VIEWS_INPUTS = flow/views.tcl flow/common.tcl $(FUNC_SDC) constraints/nilgiri_itic.shift.sdc $(BUILD)/final/nilgiri_itic.odb
 
@@ -51,9 +51,9 @@ $(BUILD)/route/nilgiri_itic.odb: $(BUILD)/droute.inputs.sha
 	mkdir -p $(BUILD)/route
 	$(FLOW_ENV) openroad -no_splash -exit -threads $(DROUTE_THREADS) flow/droute.tcl 2>&1 | tee $(BUILD)/route/droute.log
 
-# The timing ECO runs with the detailed router's thread count. By default it repairs hold by threshold swaps only (see
-# flow/eco.tcl), which leave the routed wires as they are.
-ECO_REPAIR ?= vt
+# The timing ECO runs with the detailed router's thread count. By default it repairs hold by threshold swaps and then
+# delay cells whose nets alone are routed again (see flow/eco.tcl).
+ECO_REPAIR ?= hold
 $(BUILD)/eco/nilgiri_itic.odb: $(BUILD)/eco.inputs.sha
 	mkdir -p $(BUILD)/eco
 	$(FLOW_ENV) ECO_REPAIR=$(ECO_REPAIR) openroad -no_splash -exit -threads $(DROUTE_THREADS) flow/eco.tcl 2>&1 | tee $(BUILD)/eco/eco.log

@@ -1,4 +1,5 @@
 source [file join [file dirname [info script]] common.tcl]
+source [file join [file dirname [info script]] routing.tcl]
 
 suppress_message STA 1111
 suppress_message STA 1140
@@ -26,19 +27,8 @@ if {$antennas} {
 }
 
 # routing checks
-set violations 0
-if {[file exists $out_dir/reports/drc.rpt]} {
-  set handle [open $out_dir/reports/drc.rpt]
-  set violations [regexp -all -line {^\s*violation type:} [read $handle]]
-  close $handle
-}
-set open_nets {}
-foreach net [$block getNets] {
-  if {[$net getSigType] in {POWER GROUND} || [llength [$net getITerms]] + [llength [$net getBTerms]] < 2} continue
-  if {[$net getWire] eq "NULL"} {
-    lappend open_nets [$net getName]
-  }
-}
+set violations [routing_violations $out_dir/reports/drc.rpt]
+set open_nets [unrouted_nets]
 set route_report [open $out_dir/reports/route.txt w]
 puts $route_report "drc_violations $violations"
 puts $route_report "antenna_violations $antennas"

@@ -1,15 +1,15 @@
 source [file join [file dirname [info script]] common.tcl]
+source [file join [file dirname [info script]] routing.tcl]
 
 # Timing ECO on the routed database
 # The routed layout is timed as sign-off times it: the detailed route stage's extraction with the platform's rules, at
 # SS, TT and FF, with the scan enable free so that the shift paths count. ECO_REPAIR selects what is done with the
-# misses:
-#   vt (the default)  hold misses are repaired by threshold swaps alone. ASAP7's three threshold flavours of a cell
-#                     have the same outline and pin shapes (their abstracts differ only in the threshold implant
-#                     layer), so a swap leaves every routed wire as it is and nothing is routed again.
-#   0                 the routed database passes through unchanged.
-#   1                 slew, capacitance, setup and hold are repaired with buffers and sizing, the changed cells are
-#                     legalized and their nets routed again incrementally. On run R2 this route failed (see below).
+# endpoints whose hold slack is under the 10 ps that the block keeps against flat timing at the chip:
+#   hold (the default)  threshold swaps first, which keep every routed wire; then a delay cell in front of each
+#                       endpoint still under the margin, the new cells legalized with every other cell locked, and
+#                       only the nets of the new cells routed again, globally and in detail.
+#   vt                  threshold swaps alone; nothing is routed again.
+#   0                   the routed database passes through unchanged.
 
 suppress_message STA 1111
 suppress_message STA 1140
@@ -64,10 +64,12 @@ set before [timing_line before]
 report_check_types -max_slew -max_capacitance -violators > $out_dir/reports/electrical.before.rpt
 set slew_before [regexp -all {VIOLATED} [exec cat $out_dir/reports/electrical.before.rpt]]
 puts "$before, slew and capacitance misses $slew_before"
+# The routed extraction's endpoints under 40 ps of hold, to set beside the global route stage's list.
+set hold_counts_before [write_hold_endpoints $out_dir/reports/hold_endpoints.before.txt {ss tt ff} 40]
 
-set mode [expr {[info exists ::env(ECO_REPAIR)] ? $::env(ECO_REPAIR) : "vt"}]
-if {$mode ni {vt 0 1}} {
-  fail "ECO_REPAIR is $mode, not vt, 0 or 1"
+set mode [expr {[info exists ::env(ECO_REPAIR)] ? $::env(ECO_REPAIR) : "hold"}]
+if {$mode ni {hold vt 0}} {
+  fail "ECO_REPAIR is $mode, not hold, vt or 0"
 }
 
 # The wires are the detailed route's, so its database and extraction are passed on.
@@ -93,9 +95,10 @@ if {$mode eq "0"} {
 # above the lower of its value before the ECO and the setup floor; otherwise it is undone. A swapped register's own
 # hold and setup times change too, so every endpoint is timed again in the next round and at the end. Rounds repeat
 # until no miss is left or no swap helps.
-if {$mode eq "vt"} {
-  set hold_margin 3.0
-  set setup_floor 10.0
+# The hold margin is the 10 ps that the block keeps; the setup floor is the 15 ps that release 1.1 keeps at SS.
+set hold_margin 10.0
+set setup_floor 15.0
+if {$mode in {hold vt}} {
   set setup_before [sta::time_sta_ui [sta::worst_slack_cmd max]]
   set setup_limit [expr {min($setup_before, $setup_floor)}]
   set slower {SL L L R R R}
@@ -213,50 +216,134 @@ if {$mode eq "vt"} {
     }
   }
   close $log
-  set left [llength [find_timing_paths -path_delay min -slack_max $hold_margin -group_path_count 1000 \
-    -endpoint_path_count 1]]
-  set after [timing_line after]
-  report_check_types -max_slew -max_capacitance -violators > $out_dir/reports/electrical.after.rpt
-  set slew_after [regexp -all {VIOLATED} [exec cat $out_dir/reports/electrical.after.rpt]]
-  puts "ECO: [llength $swaps] threshold swaps, $left endpoints left under the $hold_margin ps hold margin"
-  puts [exec cat $out_dir/reports/vt_swaps.txt]
-  if {$left} {
-    puts "WARNING: $left hold endpoints are left under the margin, see $out_dir/reports/vt_swaps.txt"
+}
+
+# The endpoints still under the margin, at any corner, after the swaps.
+proc hold_misses {margin} {
+  set misses {}
+  foreach end [find_timing_paths -path_delay min -slack_max $margin -group_path_count 100000 -endpoint_path_count 1] {
+    dict set misses [get_full_name [[$end path] pin]] 1
   }
-  # Nothing but masters changed, so no wire and no extraction is touched.
+  return [dict keys $misses]
+}
+set left [hold_misses $hold_margin]
+set after_swaps [timing_line swaps]
+puts "ECO: [llength $swaps] threshold swaps, [llength $left] endpoints left under the $hold_margin ps hold margin"
+puts [exec cat $out_dir/reports/vt_swaps.txt]
+
+proc write_electrical {label} {
+  global out_dir
+  report_check_types -max_slew -max_capacitance -violators > $out_dir/reports/electrical.$label.rpt
+  return [regexp -all {VIOLATED} [exec cat $out_dir/reports/electrical.$label.rpt]]
+}
+
+# Threshold swaps alone change no wire, so the detailed route stage's wires and extraction stand.
+if {$mode eq "vt" || ![llength $left]} {
+  set slew_after [write_electrical after]
+  set hold_counts_after [write_hold_endpoints $out_dir/reports/hold_endpoints.after.txt {ss tt ff} 40]
+  if {[llength $left]} {
+    puts "WARNING: [llength $left] hold endpoints are left under the margin, see $out_dir/reports/vt_swaps.txt"
+  }
   write_db $out_dir/nilgiri_itic.odb
   pass_routed
   write_timing_summary $out_dir [list \
     "$before slew_cap_misses $slew_before" \
-    "$after slew_cap_misses $slew_after" \
-    "eco_vt_swaps [llength $swaps] hold_endpoints_under_margin $left"]
+    "$after_swaps slew_cap_misses $slew_after" \
+    "eco_vt_swaps [llength $swaps] eco_delay_cells 0 eco_nets_routed 0 hold_endpoints_under_margin [llength $left]"]
   exit 0
 }
 
-# The repair with re-route (ECO_REPAIR = 1). On run R2 its incremental detailed route, after 14 cells had changed,
-# reported 1,250,943 markers at 30% of its first iteration and reached 43 GB, and was stopped; the cause is not
-# known.
-# the placement before the repair
-array set was {}
-foreach inst [$block getInsts] {
-  set was([$inst getName]) [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient] \
-    [$inst getPlacementStatus]]
+# delay cells for hold
+# Each endpoint still under the margin gets a delay cell of its own in front of it, placed at the endpoint's pin. The
+# cell grows from HB1 to HB4 (RVT) until the endpoint reaches the target, which is 3 ps over the margin because the
+# new cell's wires are not yet in the parasitics; a second cell follows only if HB4 is not enough. A step is kept
+# only if the endpoint gains, its own setup slack at every corner stays at or above the setup floor, and the worst
+# setup slack stays at or above the lower of its value before the ECO and the floor; otherwise it is undone, and a
+# cell that helps at no size is removed again.
+set target [expr {$hold_margin + 3.0}]
+set delay_masters {HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R}
+
+proc setup_slack {pin} {
+  set worst ""
+  foreach end [find_timing_paths -path_delay max -to $pin -group_path_count 1 -endpoint_path_count 1] {
+    set slack [sta::time_sta_ui [$end slack]]
+    if {$worst eq "" || $slack < $worst} {
+      set worst $slack
+    }
+  }
+  return $worst
 }
 
-# repair
-# The margins are small: the parasitics are the routed layout's own.
-repair_design -slew_margin 10 -cap_margin 10 -verbose
-repair_timing -setup -setup_margin 5 -verbose
-unset_dont_use {HB1xp67_ASAP7* HB2xp67_ASAP7*}
-repair_timing -hold -setup_margin 5 -hold_margin 5 -verbose
-set_dont_use {HB1xp67_ASAP7* HB2xp67_ASAP7*}
+proc step_holds {pin was} {
+  global setup_floor setup_limit
+  set now [hold_slack $pin]
+  set own [setup_slack $pin]
+  set setup [sta::time_sta_ui [sta::worst_slack_cmd max]]
+  return [expr {$now > $was + 0.1 && ($own eq "" || $own >= $setup_floor) && $setup >= $setup_limit}]
+}
 
-# Cells that the repair left alone are locked, so that legalisation moves only new and resized ones.
+# the placement before the delay cells
+array set placed {}
+foreach inst [$block getInsts] {
+  set placed([$inst getName]) 1
+}
+
+unset_dont_use {HB1xp67_ASAP7* HB2xp67_ASAP7* HB3xp67_ASAP7* HB4xp67_ASAP7*}
+global_route -start_incremental
+set added {}
+set cells_log [open $out_dir/reports/delay_cells.txt w]
+puts $cells_log [format "%-22s %-22s %9s %9s %9s  %s" instance master hold_was hold_now setup_own endpoint]
+set index 0
+foreach endpoint $left {
+  set pin [get_pins -quiet $endpoint]
+  if {$pin eq ""} {
+    fail "endpoint $endpoint is not a pin"
+  }
+  for {set count 0} {$count < 2} {incr count} {
+    set was [hold_slack $pin]
+    if {$was >= $target} break
+    set box [[sta::sta_to_db_pin $pin] getBBox]
+    set x [expr {([$box xMin] + [$box xMax]) / 2}]
+    set y [expr {([$box yMin] + [$box yMax]) / 2}]
+    incr index
+    set name eco_hold_$index
+    insert_buffer -buffer_cell [lindex $delay_masters 0] -load_pins [list $pin] \
+      -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] -buffer_name $name \
+      -net_name eco_hold_net_$index
+    set kept ""
+    foreach master $delay_masters {
+      if {$kept ne ""} {
+        replace_cell [get_cells $name] [lindex [get_lib_cells */$master] 0]
+      }
+      if {[step_holds $pin $was]} {
+        set kept $master
+        if {[hold_slack $pin] >= $target} break
+      } else {
+        if {$kept ne ""} {
+          replace_cell [get_cells $name] [lindex [get_lib_cells */$kept] 0]
+        }
+        break
+      }
+    }
+    if {$kept eq ""} {
+      remove_buffers [get_cells $name]
+      puts $cells_log [format "%-22s %-22s %9.1f %9s %9s  %s" $name none $was - - $endpoint]
+      break
+    }
+    lappend added $name
+    puts $cells_log [format "%-22s %-22s %9.1f %9.1f %9.1f  %s" $name $kept $was [hold_slack $pin] \
+      [setup_slack $pin] $endpoint]
+  }
+}
+close $cells_log
+set_dont_use {HB1xp67_ASAP7* HB2xp67_ASAP7* HB3xp67_ASAP7* HB4xp67_ASAP7*}
+puts "ECO: [llength $added] delay cells"
+puts [exec cat $out_dir/reports/delay_cells.txt]
+
+# Cells that were placed before are locked, so that legalisation moves only the new ones.
 set locked {}
 foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if {[info exists was($name)] && [lindex $was($name) 0] eq [[$inst getMaster] getName] &&
-      [$inst getPlacementStatus] eq "PLACED"} {
+  if {[info exists placed([$inst getName])] && [$inst getPlacementStatus] eq "PLACED"} {
     $inst setPlacementStatus LOCKED
     lappend locked $inst
   }
@@ -267,65 +354,38 @@ foreach inst $locked {
 }
 check_placement -verbose
 
-# the nets to route again
-set changed {}
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if {[info exists was($name)] &&
-      $was($name) eq [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient] \
-        [$inst getPlacementStatus]]} {
-    continue
-  }
-  lappend changed $name
-}
+# the nets to route again: those on a new cell's pins
 set dirty {}
-foreach name $changed {
-  set inst [$block findInst $name]
-  foreach iterm [$inst getITerms] {
+foreach name $added {
+  foreach iterm [[$block findInst $name] getITerms] {
     set net [$iterm getNet]
     if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
       dict set dirty [$net getName] $net
     }
   }
 }
-set removed 0
-foreach name [array names was] {
-  if {[$block findInst $name] eq "NULL"} {
-    incr removed
+set nets_log [open $out_dir/reports/rerouted_nets.txt w]
+foreach net [lsort [dict keys $dirty]] {
+  puts $nets_log $net
+}
+close $nets_log
+puts "ECO: [llength $added] delay cells added, [dict size $dirty] nets to route again"
+foreach net [dict values $dirty] {
+  if {[$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
   }
 }
-puts "ECO: [llength $changed] cells added, resized or moved, $removed removed, [dict size $dirty] nets to route again"
-
-if {[llength $changed] || $removed} {
-  global_route -start_incremental
-  foreach net [dict values $dirty] {
-    if {[$net getWire] ne "NULL"} {
-      odb::dbWire_destroy [$net getWire]
-    }
-  }
-  global_route -end_incremental -congestion_report_file $out_dir/reports/congestion.rpt
-  if {[file exists $out_dir/reports/congestion.rpt] && [file size $out_dir/reports/congestion.rpt]} {
-    fail "the incremental global route left overflow, see $out_dir/reports/congestion.rpt"
-  }
-  detailed_route -output_drc $out_dir/reports/drc.rpt -verbose 1
+global_route -end_incremental -congestion_report_file $out_dir/reports/congestion.rpt
+if {[file exists $out_dir/reports/congestion.rpt] && [file size $out_dir/reports/congestion.rpt]} {
+  fail "the incremental global route left overflow, see $out_dir/reports/congestion.rpt"
 }
+detailed_route -output_drc $out_dir/reports/drc.rpt -verbose 1
 global_connect
 check_supply
 
 # routing checks
-set violations 0
-if {[file exists $out_dir/reports/drc.rpt]} {
-  set handle [open $out_dir/reports/drc.rpt]
-  set violations [regexp -all -line {^\s*violation type:} [read $handle]]
-  close $handle
-}
-set open_nets {}
-foreach net [$block getNets] {
-  if {[$net getSigType] in {POWER GROUND} || [llength [$net getITerms]] + [llength [$net getBTerms]] < 2} continue
-  if {[$net getWire] eq "NULL"} {
-    lappend open_nets [$net getName]
-  }
-}
+set violations [routing_violations $out_dir/reports/drc.rpt]
+set open_nets [unrouted_nets]
 if {[llength $open_nets]} {
   fail "[llength $open_nets] nets are not routed, first [lindex $open_nets 0]"
 }
@@ -338,9 +398,14 @@ if {$violations} {
 
 extract_routed $out_dir/nilgiri_itic.spef
 set after [timing_line after]
-report_check_types -max_slew -max_capacitance -violators > $out_dir/reports/electrical.after.rpt
-set slew_after [regexp -all {VIOLATED} [exec cat $out_dir/reports/electrical.after.rpt]]
+set slew_after [write_electrical after]
+set hold_counts_after [write_hold_endpoints $out_dir/reports/hold_endpoints.after.txt {ss tt ff} 40]
+set left_after [hold_misses $hold_margin]
+if {[llength $left_after]} {
+  puts "WARNING: [llength $left_after] hold endpoints are left under the margin on the new extraction"
+}
 write_timing_summary $out_dir [list \
   "$before slew_cap_misses $slew_before" \
+  "$after_swaps" \
   "$after slew_cap_misses $slew_after" \
-  "eco_cells [llength $changed] eco_removed $removed eco_nets [dict size $dirty] drc_violations $violations"]
+  "eco_vt_swaps [llength $swaps] eco_delay_cells [llength $added] eco_nets_routed [dict size $dirty] drc_violations $violations hold_endpoints_under_margin [llength $left_after]"]

@@ -1,5 +1,6 @@
 source [file join [file dirname [info script]] common.tcl]
 source [file join [file dirname [info script]] clock.tcl]
+source [file join [file dirname [info script]] routing.tcl]
 
 suppress_message STA 1111
 suppress_message STA 1140
@@ -102,11 +103,15 @@ global_route -end_incremental -congestion_report_file $out_dir/reports/congestio
 
 # timing repair
 # Setup is repaired with 20 ps to spare: on run R1 the worst path lost 25 ps from the global-route estimate to
-# sign-off's extraction of the routed layout. Hold keeps the clock tree stage's 10 ps and its two freed delay cells.
+# sign-off's extraction of the routed layout. Hold is repaired with 20 ps to spare, where the tree stage keeps 10, and
+# with its two freed delay cells. On run R7 the worst hold at FF went from +9.9 ps at this stage to +2.1 ps on the
+# routed extraction, a loss of 7.8 ps, so the 10 ps that the block keeps against flat timing at the chip needs 18 ps
+# here; the last 2 ps are for endpoints that lose more than R7's worst did. What is left under 10 ps after detailed
+# route goes to the ECO stage.
 estimate_parasitics -global_routing
 repair_timing -setup -setup_margin 20 -verbose
 unset_dont_use {HB1xp67_ASAP7* HB2xp67_ASAP7*}
-repair_timing -hold -setup_margin 20 -hold_margin 10 -verbose
+repair_timing -hold -setup_margin 20 -hold_margin 20 -verbose
 set_dont_use {HB1xp67_ASAP7* HB2xp67_ASAP7*}
 global_route -start_incremental
 detailed_placement
@@ -141,6 +146,8 @@ write_db $out_dir/nilgiri_itic.odb
 set shift_hold [tcl::mathfunc::min {*}[lmap end [find_timing_paths -path_delay min -scenes ff] {
   sta::time_sta_ui [$end slack]
 }]]
+# Every endpoint under 40 ps of hold, for comparison with the routed extraction's list of the next stages.
+set hold_counts [write_hold_endpoints $out_dir/reports/hold_endpoints.txt {ss ff} 40]
 set_case_analysis 0 [get_ports scan_en]
 
 write_timing_summary $out_dir [list [format "hold_wns_ps with scan_en free %.1f" $shift_hold] \
