@@ -10,9 +10,15 @@ The routed and filled design of run R7 (one `make signoff` from a fresh clone of
 
 Run R7 (record runs/R7_make_signoff.rst) is the closing run: one `make signoff` from a fresh clone of commit 6b5435f with an empty build folder, at the Makefile's pinned thread counts. Sign-off gave SIGNOFF PASS with 28 checks passed, and every project check and every failing case passed beside it. The block is signed off at its targets. R7's final DEF, netlists and views are identical to those of run R6 (commit a8110ef), and its GDS differs only in its date fields. R6's own sign-off had failed only on two rows of `signoff/pending` that nothing failed under any more.
 
-## Release 1.0
+## Releases
 
-Release 1.0 is commit 98266f7, tagged `v1.0`. `signoff run signoff/nilgiri_itic.toml --release` on run R7's build (run V1, record runs/V1_release.rst) gave SIGNOFF PASS with 29 checks passed, `record` among them, and nothing open. `signoff/pending` has no row, so no target is open. The open items below are outside the targets.
+A release is named by its commit. The repository carries no tags where it is handed over, so the table below is the record.
+
+| release | commit | built by | signed off by | verdict |
+|---|---|---|---|---|
+| 1.0 | 98266f7 | run R7, one `make signoff` from a fresh clone of 6b5435f (record runs/R7_make_signoff.rst) | run V1, `signoff run --release` on R7's build (record runs/V1_release.rst) | SIGNOFF PASS, 29 checks passed, nothing open |
+
+Between 6b5435f and 98266f7 only documents, run records and project checks changed, and no flow stage or sign-off input reads them. `signoff/pending` has no row, so no target is open. The open items below are outside the targets.
 
 ## Targets
 
@@ -53,7 +59,7 @@ The requirements estimate about 50,000 placed cells. `LANES` = 3 is fixed by the
 
 Closed in run V1:
 
-- Release 1.0. `signoff run --release` on R7's build gave SIGNOFF PASS with nothing open, and commit 98266f7 is tagged `v1.0` (record runs/V1_release.rst).
+- Release 1.0. `signoff run --release` on R7's build gave SIGNOFF PASS with nothing open, for commit 98266f7 (record runs/V1_release.rst).
 
 Closed in runs C1 to C4:
 
@@ -133,7 +139,7 @@ The project needs the `signoff` command installed on the build machine: it is th
 
 Runs are pinned to `THREADS` (default 8), and detailed routing to `DROUTE_THREADS` (default 14).
 
-The timing ECO's `ECO_REPAIR` is `vt` by default (hold repair by threshold swaps, which keep the routed wires); `0` passes the routed database through, and `1` repairs with buffers and sizing and routes the changed nets again, which failed on run R2 and is kept only for study.
+The timing ECO's `ECO_REPAIR` is `hold` by default: endpoints under 10 ps of hold get threshold swaps, which keep the routed wires, and then delay cells, whose nets alone are routed again. `vt` stops after the swaps, and `0` passes the routed database through.
 
 ## CI
 
