@@ -305,11 +305,11 @@ foreach endpoint $left {
     set box [[sta::sta_to_db_pin $pin] getBBox]
     set x [expr {([$box xMin] + [$box xMax]) / 2}]
     set y [expr {([$box yMin] + [$box yMax]) / 2}]
+    # insert_buffer appends a number to the names given, so the cell's own name is taken from what it returns.
     incr index
-    set name eco_hold_$index
-    insert_buffer -buffer_cell [lindex $delay_masters 0] -load_pins [list $pin] \
-      -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] -buffer_name $name \
-      -net_name eco_hold_net_$index
+    set name [get_full_name [insert_buffer -buffer_cell [lindex $delay_masters 0] -load_pins [list $pin] \
+      -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] -buffer_name eco_hold_$index \
+      -net_name eco_hold_net_$index]]
     set kept ""
     foreach master $delay_masters {
       if {$kept ne ""} {
