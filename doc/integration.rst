@@ -135,87 +135,44 @@ In run R6 the registers on port paths lie within 21.8 ps of the mean at SS, 16.3
 Port timing
 -----------
 
-The port budgets are those of the block specification, section "Clocks, reset and test" (table "Timing budgets"). Each is an input or output delay counted from the mean clock arrival at the block's registers, with the ``BUFx4`` driver and 10 fF load of that table. In the constraints the mean is represented by the register whose arrival is nearest it at every corner, which in run R6 is ``u_track_b.g_lane2.u_lane2.magnitude_high[45]`` (``u_track_a.u_lane0.taps_q[58]`` in run R5).
+The port budgets are those of the block specification, section "Clocks, reset and test" (table "Timing budgets"). Each is an input or output delay counted from the mean clock arrival at the block's registers, with the ``BUFx4`` driver and 10 fF load of that table. In the constraints the mean is represented by the register whose arrival is nearest it at every corner, which in run R6 is ``u_track_b.g_lane2.u_lane2.magnitude_high[45]`` (``u_track_a.u_lane0.taps_q[58]`` in run R5). The flat timing counts each budget from that register's late, derated arrival for setup and from its early one for hold.
 
-The SS and FF Liberty views give every input a setup and hold arc and every output a clock-to-output table, all counted from the ``clk`` pin with the insertion delay included, together with the clock-tree path of the table above. The views must be timed with the clock propagated. With an ideal clock, OpenSTA subtracts the model's clock-tree path from the setup requirement of the inputs and reports about -262 ps at ``rb_data`` at SS, which is not a real miss.
+The SS and FF Liberty views give every input a setup and hold arc and every output a clock-to-output table, all counted from the ``clk`` pin with the insertion delay included, together with the clock-tree path of the table above. The views must be timed with the clock propagated. With an ideal clock, OpenSTA subtracts the model's clock-tree path from the setup requirement of the inputs and reports a miss that is not real.
 
-``make view-budgets`` times the views against the budgets in OpenSTA, one corner a session, with a top netlist of one ``nilgiri_itic`` instance, the clock propagated, the 30 ps and 8 ps uncertainties, the driver and load above, and each budget counted from the mean register arrival of the corner on the final layout (406.4 ps at SS and 234.1 ps at FF). On the views of runs R6 and R7, which are identical, every port group meets its budget at both corners with the figures below.
+The views stage writes each view with ``write_timing_model`` under the full functional constraints, so that every arc sees the slew of the ``BUFx4`` at its pin. ``write_timing_model`` sets the constraints' derates aside, and ``flow/annotate_view.tcl`` then sets the arcs to the flat timing of the corner:
 
-.. list-table:: Worst slack of the timing views against the port budgets, ps, runs R6 and R7
+- Every setup and hold arc is measured again with the 5% derates of the constraints, the data path late and the clock path early for setup, and the other way round for hold.
+- Every clock-to-output table keeps the shape of the model's output driver and is moved so that, at the 10 fF load and under the 5% derate of the view's own check, it gives the flat arrival. That is the late arrival in the SS view, which serves setup, and the early arrival in the FF view, which serves hold.
+- The delay of a ``BUFx4`` into each input's pin capacitance is taken off that input's arcs and off the clock arcs, so that the chip's own driver adds it back.
+
+One table cannot give both arrivals, because the flat early and late arrivals of an output lie further apart than the two derates alone would place them (the cells' pin capacitances have a range too). The other check of each view therefore takes a wider derate, the lowest early or highest late ratio of flat arrival to table over the outputs, which the annotation writes into the comment at the head of the view. The chip must time the views with the derates below.
+
+.. list-table:: Derates of the view's cell in the chip's timing
    :header-rows: 1
-   :widths: 30 10 15 15 15 15
+   :widths: 16 28 28 28
 
-   * - ports
-     - budget
-     - setup, SS
-     - hold, SS
-     - setup, FF
-     - hold, FF
-   * - ``rb_valid``, ``rb_data``
-     - 650 in
-     - 79.2
-     - 142.2
-     - 221.5
-     - 55.9
-   * - ``rb_ready``
-     - 650 out
-     - 94.4
-     - 209.4
-     - 178.5
-     - 127.3
-   * - ``sd_ready``
-     - 400 in
-     - 128.0
-     - 133.2
-     - 328.9
-     - 50.2
-   * - ``sd_valid``, ``sd_data``, ``sd_abort``
-     - 450 out
-     - 269.7
-     - 112.3
-     - 382.8
-     - 67.3
-   * - ``rst_n``
-     - 500 in
-     - 223.2
-     - 109.9
-     - 350.1
-     - 54.6
-   * - ``scan_in``
-     - 500 in
-     - 235.5
-     - 96.4
-     - 359.5
-     - 39.6
-   * - ``scan_out``
-     - 500 out
-     - 258.4
-     - 93.9
-     - 349.5
-     - 46.1
+   * - view
+     - early cell delay, hold
+     - late cell delay, setup
+     - setup and hold arcs
+   * - SS
+     - the factor in the view's comment, below 0.95
+     - 1.05
+     - no derate
+   * - FF
+     - 0.95
+     - the factor in the view's comment, above 1.05
+     - no derate
 
-The views carry no derate, because ``write_timing_model`` sets the constraints' derates aside, while sign-off's flat timing applies 5% to every arc. The flat timing also counts an output budget from the reference register's late, derated arrival for setup, and from its early one for hold, where the view check counts from the mean. At ``rb_ready`` at SS the flat setup slack is 82.5 ps and the view's 94.4 ps, and the 11.9 ps between them is made up as follows (terms rounded).
+Each derate is set with ``set_timing_derate -early`` or ``-late -cell_delay`` on the view's library cell (``nilgiri_itic_ss/nilgiri_itic`` or ``nilgiri_itic_ff/nilgiri_itic``), where it takes the place of the chip's global cell derate, and it reaches only the clock-to-output arcs. The setup and hold arcs carry the block's derates already, so no ``-cell_check`` derate may reach them. A derate written into the views as Liberty OCV tables would not help, because OpenSTA does not apply those tables. The SS view is meant for setup and the FF view for hold, and the wider factors keep the other check of each view no more optimistic than the flat timing. The arcs hold for the slew of a ``BUFx4`` at every input, so a much weaker chip driver, at ``clk`` above all, makes the block's first stages slower than the views show.
 
-.. list-table:: Setup slack at ``rb_ready`` at SS, view against flat timing, run R6
-   :header-rows: 1
-   :widths: 75 25
+Every input pin carries the capacitance of its port net, pins and wire, and a maximum transition, which is the lowest Liberty limit among the cells on the net, less the slew that the net adds on the way to them. The ASAP7 cells at the ports have a limit of 320 ps at SS and FF, and the constraints set none of their own. Every output carries a maximum capacitance, the lower of the Liberty limit of its output buffer (184.32 fF for ``BUFx4``) and the load at which that buffer's transition reaches 320 ps in the view's own transition table, less the load of the block's own net. The arcs are exact at the 10 fF of the budgets, and a heavier load follows the shape of the buffer's table.
 
-   * - term
-     - ps
-   * - clock-to-output path without the 5% late derate (621.3 ps nominal, 652.4 ps derated)
-     - +31.1
-   * - arcs written with an ideal edge at ``clk``, since the views' constraints have no driving cell
-     - +7.3
-   * - the top's ``clk`` driver without derate, its load and the table interpolation
-     - +2.3
-   * - flat required time counted from the reference register's late, derated arrival (435.2 ps) instead of the mean (406.4 ps)
-     - -28.7
-   * - view minus flat
-     - +11.9
+``make view-budgets`` times the views in OpenSTA, one corner a session, with a top netlist of one ``nilgiri_itic`` instance, the clock propagated, the 30 ps and 8 ps uncertainties, the driver and load above and the derates that each view's comment states. Each budget is counted from the reference register's late arrival for setup and its early arrival for hold, as the flat timing counts it. The flat timing is the project's own session of the corner: the final database, the views stage's extraction of that corner, the functional constraints with their 5% derates and the clock propagated. For every port group at SS and FF the check prints the worst setup and hold slack of the view and of the flat timing and the difference. It fails where a group misses its budget, where a view reads more than 1 ps of slack over the flat timing, where an input pin lacks its capacitance or maximum transition or an output its maximum capacitance, and where a view's comment does not name the annotation.
 
-So the views read about 5% of each clock-to-output and setup arc more slack than sign-off does, and the chip should keep that much margin at the block's ports or derate the views itself. For hold the two move the same way (``rb_ready`` at SS: 195.6 ps flat, 209.4 ps in the view). The larger difference of run R5 (91.6 ps flat against 125.8 ps in its view at ``rb_ready``) fits the same missing derate, but it was not traced on run R5's data.
+The views of runs R6 and R7 (release 1.0) were written before the annotation. They carry no derate and no pin limits, and their check counted the budgets from the mean arrival without derate. At ``rb_ready`` at SS they read 11.9 ps more setup slack than the flat timing (94.4 ps in the view against 82.5 ps flat), and the other ports were not compared. Their worst slack against the budgets was 79.2 ps for setup at SS (``rb_valid``, ``rb_data``) and 39.6 ps for hold at FF (``scan_in``).
 
-The views have no arc for ``scan_en``, because the functional constraints hold it low, and no maximum capacitance or transition on their pins.
+The views have no arc for ``scan_en``, because the functional constraints hold it low.
 
 Reset and ``sd_abort``
 ----------------------
@@ -304,7 +261,7 @@ So the scan enable settles within 2.8 ns of its port at SS. The shift constraint
 Hand-off views
 --------------
 
-Every view is built from the final database of the finish stage, ``build/final/nilgiri_itic.odb``. The finish stage (``flow/finish.tcl``, ``make final``) writes the GDS and the netlists. The views stage (``flow/views.tcl``, ``make views``) runs one OpenROAD session per corner, selected by ``VIEW_CORNER``, because with several corners loaded the fast view takes the slow clock-to-output. Each session extracts the layout with the platform's one rule set and writes its SPEF and Liberty view, and the SS session also writes the abstract and the SDC.
+Every view is built from the final database of the finish stage, ``build/final/nilgiri_itic.odb``. The finish stage (``flow/finish.tcl``, ``make final``) writes the GDS and the netlists. The views stage (``flow/views.tcl``, ``make views``) runs one OpenROAD session per corner, selected by ``VIEW_CORNER``, because with several corners loaded the fast view takes the slow clock-to-output. Each session extracts the layout with the platform's one rule set, writes its SPEF and Liberty view and annotates the view with ``flow/annotate_view.tcl`` (see Port timing), and the SS session also writes the abstract and the SDC.
 
 .. list-table:: Views of run R6
    :header-rows: 1
@@ -324,11 +281,11 @@ Every view is built from the final database of the finish stage, ``build/final/n
      - not read by sign-off. It has 234 pins, as the design has ports; its pin shapes were compared with the final database only on run R5's views, where they agreed.
    * - SS Liberty
      - ``views/nilgiri_itic_ss.lib``
-     - views stage, SS session, ``write_timing_model`` on the session's own extraction, from a copy of the functional constraints without ``set_driving_cell``
-     - not read by sign-off. ``make view-budgets`` times it against the port budgets (see Port timing).
+     - views stage, SS session, ``write_timing_model`` on the session's own extraction under the functional constraints, then ``flow/annotate_view.tcl``, which derates the setup and hold arcs, sets the clock-to-output arcs to the flat late arrival and adds the pin limits
+     - not read by sign-off. ``make view-budgets`` times it against the port budgets and against the flat timing of the final layout (see Port timing).
    * - FF Liberty
      - ``views/nilgiri_itic_ff.lib``
-     - views stage, FF session, as the SS view
+     - views stage, FF session, as the SS view, with the clock-to-output arcs at the flat early arrival
      - as the SS view
    * - routed netlist
      - ``final/nilgiri_itic.v``, and ``final/nilgiri_itic.pwr.v`` with supply pins, taps and fill
@@ -340,7 +297,7 @@ Every view is built from the final database of the finish stage, ``build/final/n
      - not read by sign-off or the project's checks, which extract their own
    * - SDC, functional mode
      - ``views/nilgiri_itic.func.sdc``
-     - views stage, SS session, ``write_sdc`` after the functional constraints are read again on the final layout, with the budgets resolved against ``u_track_b.g_lane2.u_lane2.magnitude_high[45]`` and the source latency unset
+     - views stage, SS session, ``write_sdc`` after the functional constraints are read on the final layout, with the budgets resolved against ``u_track_b.g_lane2.u_lane2.magnitude_high[45]`` and the source latency unset
      - not read by sign-off, whose ``sdc`` and ``constrained`` checks read the committed functional constraints
    * - SDC, shift mode
      - ``views/nilgiri_itic.shift.sdc``

@@ -15,7 +15,7 @@ GROUTE_INPUTS = flow/groute.tcl flow/common.tcl flow/clock.tcl flow/routing.tcl 
 DROUTE_INPUTS = flow/droute.tcl flow/common.tcl flow/routing.tcl $(FUNC_SDC) $(BUILD)/groute/nilgiri_itic.odb
 ECO_INPUTS = flow/eco.tcl flow/common.tcl flow/routing.tcl $(FUNC_SDC) $(BUILD)/route/nilgiri_itic.odb
 FINAL_INPUTS = flow/finish.tcl flow/common.tcl $(BUILD)/eco/nilgiri_itic.odb
-VIEWS_INPUTS = flow/views.tcl flow/common.tcl $(FUNC_SDC) constraints/nilgiri_itic.shift.sdc $(BUILD)/final/nilgiri_itic.odb
+VIEWS_INPUTS = flow/views.tcl flow/annotate_view.tcl flow/common.tcl $(FUNC_SDC) constraints/nilgiri_itic.shift.sdc $(BUILD)/final/nilgiri_itic.odb
 
 $(BUILD)/cts.inputs.sha: $(BUILD)/place/nilgiri_itic.odb FORCE
 	@flow/stamp.sh $@ -- $(CTS_INPUTS)

@@ -39,30 +39,26 @@ write_spef $out_dir/nilgiri_itic.$corner.spef
 read_spef $out_dir/nilgiri_itic.$corner.spef
 
 # timing model
-# The model is written from a run-time copy of the SDC without set_driving_cell, because write_timing_model adds the
-# driving cell's delay to every arc. The SPEF is read again after the SDC, which sets the port loads.
-set source [open $func_sdc]
-set model_sdc [open $out_dir/model.$corner.sdc w]
-foreach line [split [read $source] "\n"] {
-  if {![string match set_driving_cell* [string trim $line]]} {
-    puts $model_sdc $line
-  }
-}
-close $source
-close $model_sdc
-
+# The model is written under the functional constraints, drivers included, so that every arc sees the slew of the
+# budgets' BUFx4 at its pin. write_timing_model sets the derates aside, so annotate_view.tcl sets the arcs to the flat
+# timing with them and adds the pin limits. The SPEF is read again after the SDC, which sets the port loads.
 set ::clock_tree_built 1
-read_sdc $out_dir/model.$corner.sdc
+read_sdc $func_sdc
 read_spef $out_dir/nilgiri_itic.$corner.spef
 set_clock_latency -source 0 [all_clocks]
-write_timing_model -library_name nilgiri_itic_$corner -cell_name nilgiri_itic $out_dir/nilgiri_itic_$corner.lib
+set view $out_dir/nilgiri_itic_$corner.lib
+write_timing_model -library_name nilgiri_itic_$corner -cell_name nilgiri_itic $view
+
+# write_timing_model leaves the nets of the output ports without their extracted wire, so the SPEF is read once more
+# before the view is annotated.
+read_spef $out_dir/nilgiri_itic.$corner.spef
+source [file join [file dirname [info script]] annotate_view.tcl]
 
 # abstract and constraints
 # The hand-off SDC of each mode is written from its full constraints, with the port budgets resolved against this
 # layout. OpenSTA cannot drop constraints once read, so the shift mode has a session of its own.
 if {$corner eq "ss"} {
   write_abstract_lef -bloat_occupied_layers $out_dir/nilgiri_itic.lef
-  read_sdc $func_sdc
   unset_clock_latency -source [all_clocks]
   write_sdc -no_timestamp $out_dir/nilgiri_itic.func.sdc
 }
