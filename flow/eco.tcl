@@ -114,6 +114,17 @@ if {$mode in {hold vt}} {
     return $worst
   }
 
+  proc setup_slack {pin} {
+    set worst ""
+    foreach end [find_timing_paths -path_delay max -to $pin -group_path_count 1 -endpoint_path_count 1] {
+      set slack [sta::time_sta_ui [$end slack]]
+      if {$worst eq "" || $slack < $worst} {
+        set worst $slack
+      }
+    }
+    return $worst
+  }
+
   proc data_cells {end} {
     set cells {}
     foreach pin [lrange [[$end path] pins] 1 end] {
@@ -169,13 +180,61 @@ if {$mode in {hold vt}} {
     if {!$progress} break
   }
 
-  # threshold swaps for slew
-  # A pin over its slew limit at any corner has the driver of its net moved one step faster (RVT to LVT, LVT to
-  # SLVT). The swap is kept only if that pin's worst slew falls and the worst hold slack stays at or above the lower
-  # of its value before the swap and the hold margin; otherwise it is undone. A tie cell has no timing arc, so a pin
-  # on a tie net cannot be helped this way (runs R2 and R3). In the swap report its hold columns are the worst hold slack
-  # of the design before and after the swap.
+  # threshold swaps for setup
+  # Each endpoint under the setup floor has the cells of its worst path, the launching register included, moved one
+  # step faster (RVT to LVT, LVT to SLVT), nearest the endpoint first. A swap is kept only if the endpoint gains and
+  # the worst hold slack stays at or above the lower of its value before the swap and the hold margin; otherwise it is
+  # undone. The global route estimate reads some weak cells' routed loads low (run R8: an OAI22x1 on the sequencer's
+  # beat count to the packer went from 105 to 146 ps at SS), and a faster threshold wins that back without a wire
+  # change.
   set faster {R L L SL SL SL}
+  for {set round 1} {$round <= 10} {incr round} {
+    set ends [find_timing_paths -path_delay max -slack_max $setup_floor -group_path_count 1000 -endpoint_path_count 1]
+    if {![llength $ends]} break
+    set misses {}
+    foreach end $ends {
+      set endpoint [get_full_name [[$end path] pin]]
+      if {![dict exists $misses $endpoint]} {
+        dict set misses $endpoint [data_cells $end]
+      }
+    }
+    set progress 0
+    dict for {endpoint cells} $misses {
+      set pin [get_pins $endpoint]
+      set was [setup_slack $pin]
+      if {$was eq "" || $was >= $setup_floor} continue
+      foreach name $cells {
+        set master [get_property [get_cells $name] ref_name]
+        if {![regexp {^(.*_ASAP7_75t_)(SL|L|R)$} $master -> base vt]} continue
+        set next [dict get $faster $vt]
+        if {$next eq $vt} continue
+        set target [lindex [get_lib_cells */$base$next] 0]
+        if {$target eq ""} continue
+        set hold_was [sta::time_sta_ui [sta::worst_slack_cmd min]]
+        replace_cell [get_cells $name] $target
+        set now [setup_slack $pin]
+        set hold_now [sta::time_sta_ui [sta::worst_slack_cmd min]]
+        if {$now > $was + 0.1 && $hold_now >= min($hold_was, $hold_margin)} {
+          lappend swaps $name
+          puts $log [format "%-60s %-26s %-26s %9.1f %9.1f %9.1f  setup at %s, ps: %.1f to %.1f" $name $master \
+            $base$next $hold_was $hold_now [sta::time_sta_ui [sta::worst_slack_cmd max]] $endpoint $was $now]
+          set was $now
+          set progress 1
+          if {$was >= $setup_floor} break
+        } else {
+          replace_cell [get_cells $name] [lindex [get_lib_cells */$master] 0]
+        }
+      }
+    }
+    if {!$progress} break
+  }
+
+  # threshold swaps for slew
+  # A pin over its slew limit at any corner has the driver of its net moved one step faster. The swap is kept only if
+  # that pin's worst slew falls and the worst hold slack stays at or above the lower of its value before the swap and
+  # the hold margin; otherwise it is undone. A tie cell has no timing arc, so a pin on a tie net cannot be helped this
+  # way (runs R2 and R3). In the swap report the hold columns of setup and slew swaps are the worst hold slack of the
+  # design before and after the swap.
   proc over_slew {file} {
     report_check_types -max_slew -violators > $file
     set handle [open $file]
@@ -262,17 +321,6 @@ if {$mode eq "vt" || ![llength $left]} {
 # cell that helps at no size is removed again.
 set target [expr {$hold_margin + 3.0}]
 set delay_masters {HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R}
-
-proc setup_slack {pin} {
-  set worst ""
-  foreach end [find_timing_paths -path_delay max -to $pin -group_path_count 1 -endpoint_path_count 1] {
-    set slack [sta::time_sta_ui [$end slack]]
-    if {$worst eq "" || $slack < $worst} {
-      set worst $slack
-    }
-  }
-  return $worst
-}
 
 proc step_holds {pin was} {
   global setup_floor setup_limit
