@@ -1,7 +1,7 @@
 Project checks
 ==============
 
-Nilgiri-ITIC is signed off by the installed ``signoff`` command, which judges the testbench, equivalence, timing, the layout and the power grid. A few targets of the block lie outside what it measures: the scan chains, unknown values at the control outputs after reset, clock skew over every sink, the threshold-voltage mix, utilization, the outline, the setup slack of the two path groups and the timing views against the port budgets. The scripts in ``scripts/`` measure these, and ``scripts/checks.mk`` gives each a make target.
+Nilgiri-ITIC is signed off by the installed ``signoff`` command, which judges the testbench, equivalence, timing, the layout and the power grid. A few targets of the block lie outside what it measures: the scan chains, unknown values at the control outputs after reset, clock skew over every sink, the threshold-voltage mix, utilization, the outline, the setup slack of the two path groups, the timing views against the port budgets and the flat timing, and the abstract, SPEF and hand-off SDCs against the final layout. The scripts in ``scripts/`` measure these, and ``scripts/checks.mk`` gives each a make target.
 
 Every check prints one ``PASS name: ...`` or ``FAIL name: ...`` line with its figure and exits non-zero on a failure. A missing tool, input file or library, a line of tool output that the check cannot read, and a figure beyond its limit all fail. Every check also has a target ``NAME-bad``, which builds a damaged input under ``build/checks/bad`` and passes only when the check fails on it with the expected line. Logs and intermediate files go to ``build/checks``.
 
@@ -52,8 +52,28 @@ Checks
      - above 0 in both groups, and both groups must hold paths
      - final database
      - the period halved and the group ``taps`` left out of the constraints
+   * - ``view-budgets``
+     - the SS and FF Liberty views in a top of one instance, against the port budgets and against the flat timing of the final layout
+     - every port group meets its budget, and no view reads more than 1 ps of slack over the flat timing
+     - views, final database
+     - ``rb_ready`` 1 ns slower in the SS view, 50 ps faster in the FF view, and ``rb_valid`` without its maximum transition
+   * - ``abstract-lef``
+     - the abstract's size, pins and obstructions against the final DEF
+     - equal, to the database unit
+     - views, final DEF
+     - ``rb_valid`` moved one pin pitch east
+   * - ``spef-nets``
+     - the nets of each corner's SPEF against the final netlist
+     - every net of two or more pins annotated, no other net
+     - views, final netlist
+     - the net ``rst_n`` removed from the SS SPEF
+   * - ``handoff-sdc``
+     - each hand-off SDC on the final netlist with the corner's SPEF
+     - no unmatched object, no unconstrained endpoint, worst setup and hold within 1 ps of the layout's own timing
+     - views, final database and netlist
+     - the port ``rb_valid`` misspelt in the SS functional SDC
 
-``make checks`` runs them all and ``make checks-bad`` runs every bad input. The scan shift takes about 5 minutes, most of it in Verilator, the clock skew about 3 minutes, and the others under a minute each. Every tool runs on ``CHECK_THREADS`` threads, 2 unless set.
+``make checks`` runs them all and ``make checks-bad`` runs every bad input. The scan shift takes about 5 minutes, most of it in Verilator, the hand-off SDC check about 9 minutes, the view budgets and the clock skew about 3 minutes each, and the others under a minute each. The last four need ``make views`` first. Every tool runs on ``CHECK_THREADS`` threads, 2 unless set.
 
 .. list-table:: Make variables
    :header-rows: 1
@@ -133,6 +153,106 @@ Path-group slack
 
 ``scripts/group_slack.tcl`` requires a database with routed nets and loads only the SS cell libraries with the fakeram views. It reads the functional constraints with the clock propagated, then the parasitics, in that order because a load set after the SPEF is timed wrongly. Without a SPEF the routed database is extracted with the platform's rules. Both groups must exist and hold at least one path, and the worst setup slack of each must be above zero.
 
+Abstract LEF
+------------
+
+``make abstract-lef`` (``scripts/abstract_lef.py``) compares the abstract of ``make views`` with the finish stage's DEF. The abstract's coordinates are converted to the database units of the DEF, with its origin at the die's lower left corner, and four items are judged.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 82
+
+   * - item
+     - passes when
+   * - ``size``
+     - the macro's ``SIZE`` equals the die of the DEF
+   * - ``pins``
+     - the abstract and the DEF have the same pins, and each pin has the same direction, use and set of shapes (layer and rectangle, every port of the supply pins included), to the database unit
+   * - ``obstructions``
+     - the obstructions on each of M1 to M9 together cover the block from the edge of the west strip to the east edge over the full height, and none reaches into the strip
+   * - ``west strip``
+     - no pin shape, cell, routed wire or supply shape of the DEF lies in the west strip
+
+The west strip is the 2.16 um along the west edge that the integration notes, section "Routing over the block", leave open in the abstract. Regular wires are judged by their centre lines and vias by their positions. Special wires add half their width on vertical segments and end flush at their points, as DEF defines them. A regular wire whose centre line lies less than half a width east of the strip is therefore not caught. Pin shapes given as polygons or vias, and any statement that the check cannot read, make it fail.
+
+The failing case moves ``rb_valid`` one pin pitch (0.576 um) east in a copy of the abstract, and the check must fail with ``FAIL abstract_lef pins: rb_valid has ...``.
+
+SPEF annotation
+---------------
+
+``make spef-nets`` (``scripts/spef_nets.py``) compares the SPEF of each corner from ``make views`` with the finish stage's logical netlist. Nets are compared by name at the bit level, after the SPEF's escape characters are removed, and nets that an ``assign`` joins count as one net. The pin count of a net is the number of instance pins on it, plus one if it is a port.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 82
+
+   * - item
+     - passes when
+   * - ``annotated``
+     - every net with two or more pins has a ``*D_NET`` section
+   * - ``extra``
+     - every ``*D_NET`` names a net of the netlist
+   * - ``pins``
+     - the ``*CONN`` section of every annotated net lists as many pins as the netlist connects
+
+A net with fewer than two pins has no wire between pins, so no SPEF entry is expected for it. Such nets are exempt, and the check counts them, names them in its log and states how many of them appear in the SPEF anyway. In the final netlist of the current flow they are the 12 read-data bits of the SRAMs that no logic reads, bit 33 of the four decision memories and bits 126 and 127 of the four sample memories. Each item is judged for SS and FF. The SPEF header must name the design and give the divider, delimiter and bus delimiter, and a line that the check cannot place in a section makes it fail.
+
+The failing case removes the net ``rst_n`` from a copy of the SS SPEF, and the check must fail with ``FAIL spef_nets ss annotated: 1 of ... rst_n``.
+
+Hand-off SDCs
+-------------
+
+``make handoff-sdc`` (``scripts/handoff_sdc.tcl``) times each hand-off SDC on the finish stage's logical netlist and compares it with the final layout's own timing of the same mode.
+
+The own timing of a mode at a corner is taken in an openroad session of its own, with the parasitics in place before the constraints are read, as sign-off describes its timing. The session loads the final database with that corner's libraries, reads the views stage's SPEF of the corner, the mode's constraints from ``constraints/`` with ``::clock_tree_built`` set and the clock propagated, and the SPEF again, because a load that the constraints set is timed wrongly until it is read. The constraints therefore count the port budgets from the register nearest the mean extracted clock arrival at that corner. The hand-off SDC is timed by ``sta``, also in a session per mode and corner, with the corner's libraries, the logical netlist, the hand-off SDC and the corner's SPEF, in that order. The check therefore runs eight sessions, one after another, each of which loads the whole design.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 72
+
+   * - item, per mode
+     - passes when
+   * - ``read``
+     - ``read_sdc`` prints no warning or error at SS or FF, so every object of the SDC is found in the netlist
+   * - ``unconstrained``
+     - no endpoint is unconstrained at SS or FF
+   * - ``ss setup``, ``ss hold``, ``ff setup``, ``ff hold``
+     - the worst slack over all endpoints is within 1 ps of the own timing, which must hold paths
+   * - the same with ``inputs`` and ``outputs``
+     - the worst slack of the paths from the inputs and of those to the outputs is within 1 ps of the own timing
+
+The port items show the resolved budgets, and the log names the register from which each side counts them. The constraints choose that register by its clock arrival, which differs between the corners, so the views stage writes a hand-off SDC of each mode for each corner (``nilgiri_itic.MODE.CORNER.sdc``), and each is timed at its own corner. A single SDC written at SS failed this check on the final layout of run R8, where the FF port paths differed from the own timing by 2.6 to 3.1 ps because FF counts from another register.
+
+The failing case misspells the port ``rb_valid`` in a copy of the functional hand-off SDC of SS, times that mode alone (``HANDOFF_MODES=func``), and the check must fail with ``FAIL handoff_sdc func read: SS: ... rb_vaild ...``.
+
+.. list-table:: Make variables of the hand-off view checks
+   :header-rows: 1
+   :widths: 25 40 35
+
+   * - variable
+     - default
+     - used by
+   * - ``ABSTRACT_LEF``
+     - ``$(VIEWS_DIR)/nilgiri_itic.lef``
+     - ``abstract-lef`` and its bad input
+   * - ``FINAL_DEF``
+     - ``$(BUILD)/final/nilgiri_itic.def``
+     - ``abstract-lef`` and its bad input
+   * - ``FINAL_NETLIST``
+     - ``$(BUILD)/final/nilgiri_itic.v``
+     - ``spef-nets``, ``handoff-sdc`` and their bad inputs
+   * - ``VIEWS_DIR``
+     - ``$(BUILD)/views``
+     - SPEF and hand-off SDCs of ``spef-nets`` and ``handoff-sdc``
+   * - ``FINAL_DB``
+     - ``$(BUILD)/final/nilgiri_itic.odb``
+     - ``handoff-sdc`` and its bad input
+   * - ``PYTHON``
+     - ``python3``
+     - ``abstract-lef`` and ``spef-nets``, which use the standard library only
+
+The scripts take the same inputs from the environment (``ABSTRACT_LEF``, ``FINAL_DEF``, ``FINAL_NETLIST``, ``VIEWS``, ``DATABASE``), with the paths under ``build/`` as defaults. They need ``make views`` first.
+
 Results
 -------
 
@@ -171,8 +291,8 @@ Scan-enable report
 Port budgets of the timing views
 --------------------------------
 
-``make view-budgets`` (``scripts/view_budgets.tcl``) checks the SS and FF Liberty views of ``make views`` against the port budgets of the block specification, section "Clocks, reset and test". It is not part of ``make checks``, because it needs the views, and ``make view-budgets-bad`` is its failing case.
+``make view-budgets`` (``scripts/view_budgets.tcl``) checks the SS and FF Liberty views of ``make views`` against the port budgets of the block specification, section "Clocks, reset and test", and against the flat timing of the final layout. ``make view-budgets-bad`` is its failing case.
 
-Each corner takes two sessions. The first reads the final database with that corner's libraries, the functional constraints and the views stage's SPEF, and takes the mean clock arrival over the registers from the constraints' own procedure. The second loads only the view of the corner and the library of the port driver, builds a top of one ``nilgiri_itic`` instance with the clock propagated, the 30 ps and 8 ps uncertainties, the ``BUFx4`` driver on every input and 10 fF on every output, and counts each budget from that mean. It prints the worst setup and hold slack of each port group at both corners and fails when a group misses its budget, when a port of a group has no timed path, or when a figure cannot be read.
+For each corner, one session reads the final database with that corner's libraries, the views stage's SPEF and the functional constraints with their 5% derates, and gives the flat worst setup and hold slack of every port group and the reference register's early and late clock arrival. A second session loads only the view and the library of the port driver, builds a top of one ``nilgiri_itic`` instance with the clock propagated, the 30 ps and 8 ps uncertainties, the ``BUFx4`` driver on every input and 10 fF on every output, and applies the cell-delay derates that the view's comment states, as the chip must (integration notes, section "Port timing"). Each budget is counted from the reference register's late arrival for setup and its early arrival for hold, as in the flat timing. The check prints the view's and the flat slack of each group at both corners and their difference. It fails when a group misses its budget, when a view reads more than 1 ps of slack over the flat timing, when an input pin lacks its capacitance or maximum transition or an output its maximum capacitance, when the view's comment does not name its annotation, and when a figure cannot be read.
 
-The views carry no derate, because ``write_timing_model`` sets the constraints' derates aside, and none is added here. The flat sign-off counts an output budget from the reference register's late, derated arrival for setup and from its early arrival for hold, and applies 5% to every arc. On run R6 the two analyses gave 82.5 ps (flat) and 94.4 ps (view) of setup slack at ``rb_ready`` at SS; the integration notes, section "Port timing", break that difference down. The bad input is a copy of the SS view in which the clock-to-output arcs of ``rb_ready`` are 1 ns slower, and the check must fail at that port.
+The bad input is a copy of the SS view with the clock-to-output arcs of ``rb_ready`` 1 ns slower and a copy of the FF view with them 50 ps faster and the maximum transition of ``rb_valid`` removed. The check must fail on the budget at SS, on the view's excess over the flat timing at FF and on the missing limit.

@@ -278,7 +278,7 @@ Every view is built from the final database of the finish stage, ``build/final/n
    * - abstract LEF
      - ``views/nilgiri_itic.lef``
      - views stage, SS session, ``write_abstract_lef -bloat_occupied_layers``
-     - not read by sign-off. It has 234 pins, as the design has ports; its pin shapes were compared with the final database only on run R5's views, where they agreed.
+     - not read by sign-off. It has 234 pins, as the design has ports. ``make abstract-lef`` checks its size, pins and obstructions against the final DEF.
    * - SS Liberty
      - ``views/nilgiri_itic_ss.lib``
      - views stage, SS session, ``write_timing_model`` on the session's own extraction under the functional constraints, then ``flow/annotate_view.tcl``, which derates the setup and hold arcs, sets the clock-to-output arcs to the flat late arrival and adds the pin limits
@@ -294,15 +294,17 @@ Every view is built from the final database of the finish stage, ``build/final/n
    * - SPEF
      - ``views/nilgiri_itic.ss.spef``, ``views/nilgiri_itic.ff.spef``
      - views stage, one extraction per session. The two files differ only in their date line.
-     - not read by sign-off or the project's checks, which extract their own
+     - not read by sign-off. ``make spef-nets`` checks that every net of two or more pins of the final netlist is annotated and that no other net is.
    * - SDC, functional mode
-     - ``views/nilgiri_itic.func.sdc``
-     - views stage, SS session, ``write_sdc`` after the functional constraints are read on the final layout, with the budgets resolved against ``u_track_b.g_lane2.u_lane2.magnitude_high[45]`` and the source latency unset
-     - not read by sign-off, whose ``sdc`` and ``constrained`` checks read the committed functional constraints
+     - ``views/nilgiri_itic.func.ss.sdc``, ``views/nilgiri_itic.func.ff.sdc``
+     - views stage, each corner's session, ``write_sdc`` after the functional constraints are read on the final layout, with the budgets resolved against the reference register that the constraints choose at that corner and the source latency unset
+     - not read by sign-off, whose ``sdc`` and ``constrained`` checks read the committed functional constraints. ``make handoff-sdc`` times each on the final netlist with the corner's SPEF against the layout's own timing.
    * - SDC, shift mode
-     - ``views/nilgiri_itic.shift.sdc``
-     - views stage, a session of its own with the SS libraries and extraction, ``write_sdc`` after the shift constraints are read on the final layout, with the budgets resolved as in the functional SDC
-     - not read by sign-off, whose checks read the committed shift constraints
+     - ``views/nilgiri_itic.shift.ss.sdc``, ``views/nilgiri_itic.shift.ff.sdc``
+     - views stage, a session of its own for each corner with that corner's libraries and extraction, ``write_sdc`` after the shift constraints are read on the final layout
+     - as the functional SDCs
+
+The reference register of the port budgets is chosen by its clock arrival, which differs between the corners, so each corner has its own hand-off SDC. The chip must time SS with the SS file and FF with the FF file. A single SDC written at SS gave port slack at FF 2.6 to 3.1 ps away from the block's own timing on run R8's layout.
 
 The shift constraints leave ``scan_en`` free and time it against its port budget at the 10 ns shift period, so the shift SDC carries its input delay. No TT Liberty view is written.
 

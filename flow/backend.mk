@@ -7,7 +7,8 @@ cts: $(BUILD)/cts/nilgiri_itic.odb
 route: $(BUILD)/route/nilgiri_itic.odb
 eco: $(BUILD)/eco/nilgiri_itic.odb
 final: $(BUILD)/final/nilgiri_itic.odb
-views: $(BUILD)/views/nilgiri_itic_ss.lib $(BUILD)/views/nilgiri_itic_ff.lib $(BUILD)/views/nilgiri_itic.shift.sdc
+views: $(BUILD)/views/nilgiri_itic_ss.lib $(BUILD)/views/nilgiri_itic_ff.lib $(BUILD)/views/nilgiri_itic.shift.ss.sdc \
+  $(BUILD)/views/nilgiri_itic.shift.ff.sdc
 
 # content stamps
 CTS_INPUTS = flow/cts.tcl flow/common.tcl flow/clock.tcl flow/restitch.tcl $(FUNC_SDC) $(BUILD)/place/nilgiri_itic.odb
@@ -62,10 +63,10 @@ $(BUILD)/final/nilgiri_itic.odb: $(BUILD)/final.inputs.sha
 	mkdir -p $(BUILD)/final
 	$(FLOW_ENV) $(OPENROAD) flow/finish.tcl 2>&1 | tee $(BUILD)/final/finish.log
 
-# The SS session also writes the abstract LEF and the hand-off SDC.
+# Each corner's session also writes its functional hand-off SDC, and the SS session the abstract LEF.
 $(BUILD)/views/nilgiri_itic_%.lib: $(BUILD)/views.inputs.sha
 	mkdir -p $(BUILD)/views
 	$(FLOW_ENV) VIEW_CORNER=$* $(OPENROAD) flow/views.tcl 2>&1 | tee $(BUILD)/views/views.$*.log
 
-$(BUILD)/views/nilgiri_itic.shift.sdc: $(BUILD)/views/nilgiri_itic_ss.lib
-	$(FLOW_ENV) VIEW_CORNER=ss VIEW_MODE=shift $(OPENROAD) flow/views.tcl 2>&1 | tee $(BUILD)/views/views.shift.log
+$(BUILD)/views/nilgiri_itic.shift.%.sdc: $(BUILD)/views/nilgiri_itic_%.lib
+	$(FLOW_ENV) VIEW_CORNER=$* VIEW_MODE=shift $(OPENROAD) flow/views.tcl 2>&1 | tee $(BUILD)/views/views.shift.$*.log

@@ -12,16 +12,6 @@ read_db $build/final/nilgiri_itic.odb
 set out_dir $build/views
 file mkdir $out_dir
 
-if {[info exists ::env(VIEW_MODE)] && $::env(VIEW_MODE) eq "shift"} {
-  read_libraries
-  read_spef $out_dir/nilgiri_itic.ss.spef
-  set ::clock_tree_built 1
-  read_sdc constraints/nilgiri_itic.shift.sdc
-  read_spef $out_dir/nilgiri_itic.ss.spef
-  write_sdc -no_timestamp $out_dir/nilgiri_itic.shift.sdc
-  exit
-}
-
 foreach {family date} {AO 211120 INVBUF 220122 OA 211120 SEQ 220123 SIMPLE 211120} {
   foreach vt {LVT RVT SLVT} {
     read_liberty [glob $platform/lib/NLDM/asap7sc7p5t_${family}_${vt}_${tag}_nldm_${date}.lib*]
@@ -29,6 +19,18 @@ foreach {family date} {AO 211120 INVBUF 220122 OA 211120 SEQ 220123 SIMPLE 21112
 }
 foreach master $macro_masters {
   read_liberty $platform/lib/NLDM/$master.lib
+}
+
+# The constraints pick the register that the port budgets count from by its clock arrival, which differs between
+# the corners, so every corner has a hand-off SDC of each mode. OpenSTA cannot drop constraints once read, so the
+# shift mode has a session of its own, on the SPEF of the corner's own session.
+if {[info exists ::env(VIEW_MODE)] && $::env(VIEW_MODE) eq "shift"} {
+  read_spef $out_dir/nilgiri_itic.$corner.spef
+  set ::clock_tree_built 1
+  read_sdc constraints/nilgiri_itic.shift.sdc
+  read_spef $out_dir/nilgiri_itic.$corner.spef
+  write_sdc -no_timestamp $out_dir/nilgiri_itic.shift.$corner.sdc
+  exit
 }
 
 # parasitics
@@ -55,10 +57,9 @@ read_spef $out_dir/nilgiri_itic.$corner.spef
 source [file join [file dirname [info script]] annotate_view.tcl]
 
 # abstract and constraints
-# The hand-off SDC of each mode is written from its full constraints, with the port budgets resolved against this
-# layout. OpenSTA cannot drop constraints once read, so the shift mode has a session of its own.
+# The hand-off SDC is written from the full constraints, with the port budgets resolved against this layout.
+unset_clock_latency -source [all_clocks]
+write_sdc -no_timestamp $out_dir/nilgiri_itic.func.$corner.sdc
 if {$corner eq "ss"} {
   write_abstract_lef -bloat_occupied_layers $out_dir/nilgiri_itic.lef
-  unset_clock_latency -source [all_clocks]
-  write_sdc -no_timestamp $out_dir/nilgiri_itic.func.sdc
 }

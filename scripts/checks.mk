@@ -14,11 +14,13 @@ VIEWS_DIR ?= $(BUILD)/views
 
 .PHONY: checks checks-bad scan-shift scan-shift-final scan-shift-bad xcheck xcheck-bad clock-skew clock-skew-bad \
   vt-share vt-share-bad utilization utilization-bad group-slack group-slack-bad outline outline-bad \
-  view-budgets view-budgets-bad
+  view-budgets view-budgets-bad abstract-lef abstract-lef-bad spef-nets spef-nets-bad handoff-sdc handoff-sdc-bad
 
-checks: scan-shift scan-shift-final xcheck clock-skew vt-share utilization group-slack outline
+checks: scan-shift scan-shift-final xcheck clock-skew vt-share utilization group-slack outline view-budgets \
+  abstract-lef spef-nets handoff-sdc
 
-checks-bad: scan-shift-bad xcheck-bad clock-skew-bad vt-share-bad utilization-bad group-slack-bad outline-bad
+checks-bad: scan-shift-bad xcheck-bad clock-skew-bad vt-share-bad utilization-bad group-slack-bad outline-bad \
+  view-budgets-bad abstract-lef-bad spef-nets-bad handoff-sdc-bad
 
 # openroad check: name, environment, script, optional sed range of the log to show
 # The log is kept and only its verdict lines, and the given range, are shown. A run without a PASS line for the check
@@ -182,6 +184,76 @@ group-slack-bad:
 	$(call expect_failure,$(CHECKS)/bad/group_slack.log,"group_slack enable: worst setup slack -" \
 	  "group_slack taps: the constraints define no such path group")
 
+# hand-off views against the final layout
+# The abstract, the SPEF of each corner and the hand-off SDCs are compared with the finish stage's DEF, netlist and
+# database, so these checks need make views first.
+FINAL_DEF ?= $(BUILD)/final/nilgiri_itic.def
+FINAL_NETLIST ?= $(BUILD)/final/nilgiri_itic.v
+ABSTRACT_LEF ?= $(VIEWS_DIR)/nilgiri_itic.lef
+PYTHON ?= python3
+HANDOFF_ENV = BUILD=$(BUILD) DATABASE=$(FINAL_DB) FINAL_NETLIST=$(FINAL_NETLIST) THREADS=$(CHECK_THREADS)
+
+# python check: name, environment, script
+define python_check
+	@mkdir -p $(CHECKS)
+	@command -v $(PYTHON) >/dev/null || { echo "FAIL $(1): $(PYTHON) is not installed"; exit 1; }
+	@$(2) $(PYTHON) $(3) > $(CHECKS)/$(1).log 2>&1; status=$$?; \
+	  grep -E '^(PASS|FAIL)' $(CHECKS)/$(1).log || echo "FAIL $(1): no verdict, see $(CHECKS)/$(1).log"; \
+	  [ $$status -eq 0 ] && grep -q '^PASS $(1):' $(CHECKS)/$(1).log
+endef
+
+abstract-lef:
+	$(call python_check,abstract_lef,ABSTRACT_LEF=$(ABSTRACT_LEF) FINAL_DEF=$(FINAL_DEF),scripts/abstract_lef.py)
+
+# rb_valid moves one pin pitch east in a copy of the abstract.
+abstract-lef-bad:
+	mkdir -p $(CHECKS)/bad
+	awk '$$1 == "PIN" && $$2 == "rb_valid" { inside = 1 } \
+	  inside && $$1 == "RECT" { $$2 += 0.576; $$4 += 0.576; moved++ } \
+	  $$1 == "END" && $$2 == "rb_valid" { inside = 0 } \
+	  { print } \
+	  END { exit moved != 1 }' $(ABSTRACT_LEF) > $(CHECKS)/bad/abstract_lef.lef
+	! ABSTRACT_LEF=$(CHECKS)/bad/abstract_lef.lef FINAL_DEF=$(FINAL_DEF) $(PYTHON) scripts/abstract_lef.py \
+	  | tee $(CHECKS)/bad/abstract_lef.log
+	$(call expect_failure,$(CHECKS)/bad/abstract_lef.log,"abstract_lef pins: rb_valid has")
+
+spef-nets:
+	$(call python_check,spef_nets,FINAL_NETLIST=$(FINAL_NETLIST) VIEWS=$(VIEWS_DIR),scripts/spef_nets.py)
+
+# A copy of the SS SPEF loses the net rst_n.
+spef-nets-bad:
+	rm -rf $(CHECKS)/bad/spef_nets
+	mkdir -p $(CHECKS)/bad/spef_nets
+	ln -s $(abspath $(VIEWS_DIR))/nilgiri_itic.ff.spef $(CHECKS)/bad/spef_nets/nilgiri_itic.ff.spef
+	awk '$$1 == "*NAME_MAP" { names = 1 } \
+	  names && $$2 == "rst_n" { id = $$1 } \
+	  $$1 == "*D_NET" { names = 0; skip = $$2 == "rst_n" || $$2 == id; dropped += skip } \
+	  !skip { print } \
+	  $$1 == "*END" { skip = 0 } \
+	  END { exit dropped != 1 }' $(VIEWS_DIR)/nilgiri_itic.ss.spef > $(CHECKS)/bad/spef_nets/nilgiri_itic.ss.spef
+	! FINAL_NETLIST=$(FINAL_NETLIST) VIEWS=$(CHECKS)/bad/spef_nets $(PYTHON) scripts/spef_nets.py \
+	  | tee $(CHECKS)/bad/spef_nets.log
+	$(call expect_failure,$(CHECKS)/bad/spef_nets.log,"spef_nets ss annotated: 1 of [0-9]+ nets .*rst_n")
+
+handoff-sdc:
+	$(call openroad_check,handoff_sdc,$(HANDOFF_ENV) VIEWS=$(VIEWS_DIR) OUT=$(CHECKS)/handoff_sdc,scripts/handoff_sdc.tcl,/^handoff_sdc /)
+
+# A copy of the functional hand-off SDC of SS misspells the port rb_valid. Only that mode is timed.
+handoff-sdc-bad:
+	rm -rf $(CHECKS)/bad/handoff_sdc
+	mkdir -p $(CHECKS)/bad/handoff_sdc/views
+	for file in nilgiri_itic.func.ff.sdc nilgiri_itic.shift.ss.sdc nilgiri_itic.shift.ff.sdc nilgiri_itic.ss.spef \
+	  nilgiri_itic.ff.spef; do \
+	  ln -s $(abspath $(VIEWS_DIR))/$$file $(CHECKS)/bad/handoff_sdc/views/$$file; \
+	done
+	grep -q 'get_ports {rb_valid}' $(VIEWS_DIR)/nilgiri_itic.func.ss.sdc
+	sed 's/get_ports {rb_valid}/get_ports {rb_vaild}/' $(VIEWS_DIR)/nilgiri_itic.func.ss.sdc \
+	  > $(CHECKS)/bad/handoff_sdc/views/nilgiri_itic.func.ss.sdc
+	! $(HANDOFF_ENV) HANDOFF_MODES=func VIEWS=$(CHECKS)/bad/handoff_sdc/views OUT=$(CHECKS)/bad/handoff_sdc/out \
+	  $(CHECK_OPENROAD) scripts/handoff_sdc.tcl > $(CHECKS)/bad/handoff_sdc.log 2>&1
+	grep -E '^(PASS|FAIL)' $(CHECKS)/bad/handoff_sdc.log
+	$(call expect_failure,$(CHECKS)/bad/handoff_sdc.log,"handoff_sdc func read: SS: .*rb_vaild")
+
 # scan-enable settling
 # A report, not a check: the latest arrival of scan_en at its enable pins and the worst slew on its buffer tree at SS
 # in the shift mode, on the final layout with the views stage's SS extraction. Sign-off's slack check times these
@@ -195,8 +267,8 @@ scan-en-report:
 	grep '^scan_en:' $(CHECKS)/scan_en_report.log
 
 # port budgets of the timing views
-# Each corner takes two sessions, openroad for the mean clock arrival on the flat layout and sta for the view, so the
-# check needs make views first.
+# Each corner takes two sessions, openroad for the reference arrival and the flat slack on the final layout and sta
+# for the view, so the check needs make views first.
 VIEW_BUDGETS_ENV = BUILD=$(BUILD) DATABASE=$(FINAL_DB) THREADS=$(CHECK_THREADS)
 COMMA := ,
 
@@ -205,11 +277,13 @@ VIEW_BUDGETS_TABLE = /^group /$(COMMA)/^mean /
 view-budgets:
 	$(call openroad_check,view_budgets,$(VIEW_BUDGETS_ENV) VIEWS=$(VIEWS_DIR) OUT=$(CHECKS)/view_budgets,scripts/view_budgets.tcl,$(VIEW_BUDGETS_TABLE))
 
-# A copy of the SS view has the clock-to-output arcs of rb_ready 1 ns slower.
+# A copy of the SS view has the clock-to-output arcs of rb_ready 1 ns slower, which misses the budget. A copy of the FF
+# view has them 50 ps faster, which reads more slack than the flat timing, and has lost the maximum transition of
+# rb_valid.
 view-budgets-bad:
 	rm -rf $(CHECKS)/bad/view_budgets
 	mkdir -p $(CHECKS)/bad/view_budgets/views
-	for file in nilgiri_itic_ff.lib nilgiri_itic.ss.spef nilgiri_itic.ff.spef; do \
+	for file in nilgiri_itic.ss.spef nilgiri_itic.ff.spef; do \
 	  ln -s $(abspath $(VIEWS_DIR))/$$file $(CHECKS)/bad/view_budgets/views/$$file; \
 	done
 	awk '/^ *pin\(/ { inside = /pin\("rb_ready"\)/ } \
@@ -224,8 +298,22 @@ view-budgets-bad:
 	  } \
 	  { print } \
 	  END { exit edited != 2 }' $(VIEWS_DIR)/nilgiri_itic_ss.lib > $(CHECKS)/bad/view_budgets/views/nilgiri_itic_ss.lib
+	awk '/^ *pin\(/ { inside = /pin\("rb_ready"\)/; limited = /pin\("rb_valid"\)/ } \
+	  limited && /max_transition/ { removed++; next } \
+	  inside && /cell_(rise|fall)\(/ { arc = 1 } \
+	  arc && /values\(/ { \
+	    rest = $$0; line = ""; \
+	    while (match(rest, /[0-9]+\.[0-9]+/)) { \
+	      line = line substr(rest, 1, RSTART - 1) sprintf("%.5f", substr(rest, RSTART, RLENGTH) - 50); \
+	      rest = substr(rest, RSTART + RLENGTH); \
+	    } \
+	    $$0 = line rest; arc = 0; edited++ \
+	  } \
+	  { print } \
+	  END { exit edited != 2 || removed != 1 }' $(VIEWS_DIR)/nilgiri_itic_ff.lib > $(CHECKS)/bad/view_budgets/views/nilgiri_itic_ff.lib
 	! $(VIEW_BUDGETS_ENV) VIEWS=$(CHECKS)/bad/view_budgets/views OUT=$(CHECKS)/bad/view_budgets/out \
 	  $(CHECK_OPENROAD) scripts/view_budgets.tcl > $(CHECKS)/bad/view_budgets.log 2>&1
 	sed -n '$(VIEW_BUDGETS_TABLE)p' $(CHECKS)/bad/view_budgets.log
 	grep -E '^(PASS|FAIL)' $(CHECKS)/bad/view_budgets.log
-	$(call expect_failure,$(CHECKS)/bad/view_budgets.log,"view_budgets ss rb_ready: setup slack -[0-9.]+ ps")
+	$(call expect_failure,$(CHECKS)/bad/view_budgets.log,"view_budgets ss rb_ready: setup slack -[0-9.]+ ps" \
+	  "view_budgets ff rb_ready: setup slack [0-9.]+ ps in the view" "view_budgets ff: nilgiri_itic_ff.lib lacks 1 of")
