@@ -1,7 +1,7 @@
 Nilgiri-ITIC integration notes
 ==============================
 
-Nilgiri-ITIC is delivered to the chip as one hard block, ``nilgiri_itic``, with a die of 254.880 x 170.640 um and the core 2.16 um inside it on every side. It has one clock, ``clk``, signal pins on the north, east and south edges, and its supply pins on M9. Every figure below comes from run R7, the closing run (one ``make signoff`` from a fresh clone of commit 6b5435f, RTL a033aa2), unless another run is named. R7's final DEF, netlists and views are identical to those of run R6 (commit a8110ef), and its GDS and SPEF differ from R6's only in their date fields, so a table or figure that names run R6 holds for R7 as it stands. Synthesis, floorplan, power grid and placement are the same in runs R5 to R7, so the pins and straps are those of all three runs.
+Nilgiri-ITIC is delivered to the chip as one hard block, ``nilgiri_itic``, with a die of 254.880 x 170.640 um and the core 2.16 um inside it on every side. It has one clock, ``clk``, signal pins on the north, east and south edges, and its supply pins on M9. Every figure below comes from run R7, the closing run (one ``make signoff`` from a fresh clone of commit 6b5435f, RTL a033aa2), unless another run is named. R7's final DEF, netlists and views are identical to those of run R6 (commit a8110ef), and its GDS and SPEF differ from R6's only in their date fields, so a table or figure that names run R6 holds for R7 as it stands. Synthesis, floorplan, power grid and placement are the same in runs R5 to R8, so the pins and straps are those of all four runs. Run R8 (release 1.1) changed only the global route, detailed route, ECO and views stages, to keep 10 ps of hold inside the block and to make the views checkable (record runs/R8_hold_margin.rst). Its figures are named where they differ: the block's own timing, the port timing of the views, the hand-off views and the open items.
 
 The block is signed off. Run R7's sign-off gave SIGNOFF PASS with 28 checks passed, and the project's own checks passed beside it.
 
@@ -170,6 +170,63 @@ Every input pin carries the capacitance of its port net, pins and wire, and a ma
 
 ``make view-budgets`` times the views in OpenSTA, one corner a session, with a top netlist of one ``nilgiri_itic`` instance, the clock propagated, the 30 ps and 8 ps uncertainties, the driver and load above and the derates that each view's comment states. Each budget is counted from the reference register's late arrival for setup and its early arrival for hold, as the flat timing counts it. The flat timing is the project's own session of the corner: the final database, the views stage's extraction of that corner, the functional constraints with their 5% derates and the clock propagated. For every port group at SS and FF the check prints the worst setup and hold slack of the view and of the flat timing and the difference. It fails where a group misses its budget, where a view reads more than 1 ps of slack over the flat timing, where an input pin lacks its capacitance or maximum transition or an output its maximum capacitance, and where a view's comment does not name the annotation.
 
+On run R8's views the comments give an early derate of 0.904 for the SS view and a late derate of 1.096 for the FF view. With those, ``make view-budgets`` gave the figures below, the view's slack against the flat timing's (the difference in brackets where it is not zero). No view reads more slack than the flat timing, and every group meets its budget.
+
+.. list-table:: Worst slack of the timing views against the port budgets, ps, run R8
+   :header-rows: 1
+   :widths: 28 10 16 16 15 15
+
+   * - ports
+     - budget
+     - setup, SS
+     - hold, SS
+     - setup, FF
+     - hold, FF
+   * - ``rb_valid``, ``rb_data``
+     - 650 in
+     - 33.6
+     - 71.6
+     - 186.1
+     - 26.8
+   * - ``rb_ready``
+     - 650 out
+     - 73.2
+     - 199.8 (-6.9)
+     - 171.5 (-4.2)
+     - 114.3
+   * - ``sd_ready``
+     - 400 in
+     - 69.9
+     - 63.8
+     - 284.3
+     - 21.5
+   * - ``sd_valid``, ``sd_data``, ``sd_abort``
+     - 450 out
+     - 245.3
+     - 110.2 (-2.3)
+     - 374.6 (-4.3)
+     - 56.3
+   * - ``rst_n``
+     - 500 in
+     - 180.9
+     - 31.4
+     - 316.1
+     - 20.1
+   * - ``scan_in``
+     - 500 in
+     - 186.2
+     - 46.4
+     - 326.2
+     - 18.2
+   * - ``scan_out``
+     - 500 out
+     - 239.9
+     - 94.8 (-3.3)
+     - 345.1 (-3.3)
+     - 40.1
+
+The budgets are counted from the reference register's arrival, 366.9 ps early and 426.3 ps late at SS and 220.2 ps early and 251.9 ps late at FF, where the mean register arrival is 407.3 ps at SS and 234.8 ps at FF. The input setup slack at SS is lower than release 1.0's check gave (below), because the flat timing counts from the late, derated arrival, where that check counted from the mean without derate.
+
 The views of runs R6 and R7 (release 1.0) were written before the annotation. They carry no derate and no pin limits, and their check counted the budgets from the mean arrival without derate. At ``rb_ready`` at SS they read 11.9 ps more setup slack than the flat timing (94.4 ps in the view against 82.5 ps flat), and the other ports were not compared. Their worst slack against the budgets was 79.2 ps for setup at SS (``rb_valid``, ``rb_data``) and 39.6 ps for hold at FF (``scan_in``).
 
 The views have no arc for ``scan_en``, because the functional constraints hold it low.
@@ -247,7 +304,7 @@ Every flop is a scan flop, in 16 chains from ``scan_in[i]`` to ``scan_out[i]``. 
 
 The 16 chains hold 14,871 flops. The scan flops store the inverse of their scan input, so a chain of odd length (929) returns its pattern inverted and a chain of even length (930) returns it unchanged.
 
-The chains shift at a period of 10 ns with ``scan_en`` high, and every clock gate passes the clock while ``scan_en`` is high. On the final netlist of run R7, ``make scan-shift-final`` shifted an independent pattern through each chain for 1,924 cycles at 10 ns and found all 16 chains at the lengths above. Sign-off timed the shift mode at +3,080 ps setup at SS (on a ``scan_en`` path to an SE pin) and +3.0 ps hold at FF.
+The chains shift at a period of 10 ns with ``scan_en`` high, and every clock gate passes the clock while ``scan_en`` is high. On the final netlist of run R7, ``make scan-shift-final`` shifted an independent pattern through each chain for 1,924 cycles at 10 ns and found all 16 chains at the lengths above. Sign-off timed the shift mode on run R7's layout at +3,080 ps setup at SS (on a ``scan_en`` path to an SE pin) and +3.0 ps hold at FF. On run R8's layout the flow's own timing with ``scan_en`` free gives at least +10.3 ps of hold at FF.
 
 ``scan_en`` is timed in the shift mode against its port budget (input delay up to 4,000 ps after the mean clock arrival, at the 10 ns shift period). It reaches 14,871 SE pins and the 139 clock gates' test enables through its port buffer, hold buffers and a buffer tree that repair builds, 274 buffers in all. On run R7's final layout at SS, ``make scan-en-report`` gives the same lines as on R6's:
 
@@ -308,13 +365,12 @@ The reference register of the port budgets is chosen by its clock arrival, which
 
 The shift constraints leave ``scan_en`` free and time it against its port budget at the 10 ns shift period, so the shift SDC carries its input delay. No TT Liberty view is written.
 
-The fakeram views are typical only. No port arc of the Liberty views passes through an SRAM, since every input meets a register and every output comes from one. The internal slack behind the arcs (+19.6 ps setup and +3.0 ps hold at run R6's sign-off), the SRAMs' minimum-period checks, the power and the IR drop all rest on the typical-only views and are estimates. The GDS carries no SRAM layout, so the chip's GDS must supply the macros' own.
+The fakeram views are typical only. No port arc of the Liberty views passes through an SRAM, since every input meets a register and every output comes from one. The internal slack behind the arcs (+15.2 ps setup and +10.3 ps hold in the flow's timing of run R8's layout), the SRAMs' minimum-period checks, the power and the IR drop all rest on the typical-only views and are estimates. The GDS carries no SRAM layout, so the chip's GDS must supply the macros' own.
 
 Open items
 ----------
 
-- The abstract, the Liberty views, the SPEF and the hand-off SDCs are not checked by sign-off. Only the Liberty views have a project check (``make view-budgets``).
-- There is no TT Liberty view.
-- The Liberty views carry no derate and read about 5% of each port arc more slack than sign-off's flat timing (see Port timing).
-- The Liberty views carry no maximum capacitance or transition on their pins.
-- The block's own hold slack is +3.0 ps at FF, timed on the block alone from its ``clk`` pin. The views hold no internal paths, so a chip that adds its own tree ahead of ``clk``, its own derates or its own parasitics at the block's edge should time the block flat for hold at FF, where a few picoseconds can decide.
+- The abstract, the Liberty views, the SPEF and the hand-off SDCs are not read by sign-off. The project's checks compare them with the final layout (``make abstract-lef``, ``spef-nets``, ``handoff-sdc`` and ``view-budgets``).
+- There is no TT Liberty view. The specification asks for SS and FF.
+- The clock-to-output arcs of each view are exact for its own check, and its other check needs the wider cell-delay derate that the view's comment gives (see Port timing).
+- The block keeps +10.3 ps of hold at FF on run R8's layout, timed on the block alone from its ``clk`` pin. Flat timing at the chip read hold 4 to 6 ps worse inside blocks of this kind, so the chip should still time the block flat for hold at FF.

@@ -45,12 +45,12 @@ def main():
     groute_limit = max((row["slack"] for row in groute.values()), default=0.0)
 
     print(f"endpoints under {options.limit:.0f} ps of hold on the routed extraction, by corner and class")
-    print("loss is the global-route slack less the routed slack; data, launch, capture and hold are the changes of")
-    print("the data path, the launching clock, the capturing clock and the library hold time (capture and hold")
-    print("count against the slack)")
+    print("loss is the global-route slack less the routed slack; arrival, capture and hold are the changes of the")
+    print("data arrival (launching clock tree and data path together), the capturing clock's arrival and the library")
+    print("hold time, of which capture and hold count against the slack; scripts/hold_paths.tcl splits the arrival")
     print()
     header = (f"{'corner':6} {'class':8} {'routed':>6} {'groute':>6} {'after':>6} {'worst':>7} "
-              f"{'loss_max':>8} {'loss_mean':>9} {'data':>7} {'launch':>7} {'capture':>7} {'hold':>7}")
+              f"{'loss_max':>8} {'loss_mean':>9} {'arrival':>7} {'capture':>7} {'hold':>7}")
     print(header)
     under = {}
     for (scene, endpoint), row in routed.items():
@@ -69,12 +69,14 @@ def main():
         if known and scene in {s for s, _ in groute}:
             losses = [before["slack"] - now["slack"] for before, now in known]
             mean = lambda key: sum(now[key] - before[key] for before, now in known) / len(known)
+            # The stage lists' launch column is the launching clock's source latency, and their data column the
+            # arrival at the endpoint, launching clock tree included.
             print(f"{scene:6} {kind:8} {len(endpoints):6d} {groute_under:6d} {after_count:>6} {worst:7.1f} "
-                  f"{max(losses):8.1f} {sum(losses) / len(losses):9.1f} {mean('data'):7.1f} {mean('launch'):7.1f} "
+                  f"{max(losses):8.1f} {sum(losses) / len(losses):9.1f} {mean('data') + mean('launch'):7.1f} "
                   f"{mean('capture'):7.1f} {mean('hold'):7.1f}")
         else:
             print(f"{scene:6} {kind:8} {len(endpoints):6d} {'-':>6} {after_count:>6} {worst:7.1f} "
-                  f"{'-':>8} {'-':>9} {'-':>7} {'-':>7} {'-':>7} {'-':>7}")
+                  f"{'-':>8} {'-':>9} {'-':>7} {'-':>7} {'-':>7}")
         missing = len(pairs) - len(known)
         if missing and scene in {s for s, _ in groute}:
             print(f"{'':15} {missing} of them were over {groute_limit:.0f} ps at global route")
