@@ -4,11 +4,11 @@ Nilgiri-ITIC is the inter-track interference canceller and retry detector of a h
 
 ![routed layout](runs/layout_routed.png)
 
-The routed and filled design of run R7 (one `make signoff` from a fresh clone of commit 6b5435f, RTL a033aa2), drawn by `scripts/layout_png.py` from the finish stage's DEF. The sample memories stand in the north corners, the four decision memories on the centre line, and the tap memory at the south edge. The die is 254.880 x 170.640 um.
+The routed and filled design of run R8 (release 1.1, RTL a033aa2), drawn by `scripts/layout_png.py` from the finish stage's DEF. The sample memories stand in the north corners, the four decision memories on the centre line, and the tap memory at the south edge. The die is 254.880 x 170.640 um.
 
 ## Status
 
-Run R7 (record runs/R7_make_signoff.rst) is the closing run: one `make signoff` from a fresh clone of commit 6b5435f with an empty build folder, at the Makefile's pinned thread counts. Sign-off gave SIGNOFF PASS with 28 checks passed, and every project check and every failing case passed beside it. The block is signed off at its targets. R7's final DEF, netlists and views are identical to those of run R6 (commit a8110ef), and its GDS differs only in its date fields. R6's own sign-off had failed only on two rows of `signoff/pending` that nothing failed under any more.
+Run R8 (record runs/R8_hold_margin.rst) built release 1.1 on an empty build folder. Its closing `make signoff`, from a fresh clone of commit 510b867 on that build, gave SIGNOFF PASS with 28 checks passed, and every project check and failing case passed beside it. The block keeps 10 ps of hold at every corner in both modes (+10.3 ps at FF, +19.2 at TT, +21.9 at SS) and 15 ps of setup at SS (+15.2 ps), and its views carry their derates and pin limits and are checked against the final layout. Release 1.0 (runs R7 and V1) stays as it was signed off.
 
 ## Releases
 
@@ -18,44 +18,52 @@ A release is named by its commit. The repository carries no tags where it is han
 |---|---|---|---|---|
 | 1.0 | 98266f7 | run R7, one `make signoff` from a fresh clone of 6b5435f (record runs/R7_make_signoff.rst) | run V1, `signoff run --release` on R7's build (record runs/V1_release.rst) | SIGNOFF PASS, 29 checks passed, nothing open |
 
-Between 6b5435f and 98266f7 only documents, run records and project checks changed, and no flow stage or sign-off input reads them. `signoff/pending` has no row, so no target is open. The open items below are outside the targets.
+Between 6b5435f and 98266f7 only documents, run records and project checks changed, and no flow stage or sign-off input reads them. Release 1.1 reruns the routing stages of release 1.0 on the same RTL, floorplan and placement. `signoff/pending` has no row, so no target is open. The open items below are outside the targets.
 
 ## Targets
 
-Every figure is from run R7 (commit 6b5435f, RTL a033aa2) unless the row names another run. R7's record is runs/R7_make_signoff.rst; the sign-off figures are in runs/signoff.csv.
+Every figure is from run R8 (make signoff at commit 510b867, RTL a033aa2, record runs/R8_hold_margin.rst) unless the row names another run; the sign-off figures are in runs/signoff.csv. Release 1.0's figures are in runs/R7_make_signoff.rst.
 
 | target | limit | measured | run, commit |
 |---|---|---|---|
-| full `signoff run` | SIGNOFF PASS | SIGNOFF PASS, 28 checks passed; the project's checks and their failing cases pass | R7, 6b5435f |
-| window cycles (bench `workload`) | at most 14,100 | 13,709 | R7 sign-off `bench`, 6b5435f |
-| die area (goal of the locked limits) | at most 43,493 um2 | 43,492.7 um2 (die 254.880 x 170.640 um, core 250.560 x 166.320 um) | R7, 6b5435f |
-| setup slack, sign-off, SS, TT and FF, both modes | at least 0 | +19.6 ps at SS (`func`), +131.7 at TT, +173.0 at FF; `shift` +3,080 ps at SS | R7, 6b5435f |
-| hold slack, sign-off, SS, TT and FF, both modes | at least 0 | +3.0 ps at FF, +8.0 at TT, +10.5 at SS, the same in both modes, after one threshold swap in the ECO (+2.1 ps before) | R7, 6b5435f |
-| `scan_en` in `shift`, sign-off | setup and hold at least 0 | setup +3,080 ps at SS (to an SE pin), hold within the mode's +3.0 ps; latest arrival 2,761.9 ps after the port and worst slew 246.7 ps at SS (`make scan-en-report`, at commit 718457a) | R7, 6b5435f |
-| clock skew over register and SRAM clock pins, final layout (`make clock-skew`, extracted) | at most 80 ps at SS, TT and FF | 47.6, 38.2 and 34.9 ps (40.0, 42.6 and 44.8 ps after the tree) | R7, 6b5435f |
-| clock-pin slew at TT (sign-off `clocks`) | at most 60 ps | 42.9 ps at `u_track_b.g_merge[0].upper[50]/CLK`, no pin over 60 (40.2 ps after the tree) | R7, 6b5435f |
-| timing views against the port budgets (`make view-budgets`) | every port group meets its budget | pass at SS and FF; worst setup slack 79.2 ps (`rb_valid`, `rb_data` at SS), worst hold slack 39.6 ps (`scan_in` at FF) | R7 views, check at 718457a |
-| routed setup slack of `enable` and `taps` at SS (`make group-slack`, extracted) | positive | +45.3 ps and +705.1 ps | R7, 6b5435f |
-| setup and hold after global route | at least 0 | setup +20.2 ps at SS, hold +9.9 ps at FF | R7, 6b5435f |
-| placed setup slack at SS, all groups | at least -50 ps | +55.7 ps, TNS 0 (`enable` +139.3, `taps` +681.0) | R7, 6b5435f |
-| slew and capacitance (sign-off `electrical`) | within the limits | pass, 13 of 13 items, with no slew swap in the ECO | R7, 6b5435f |
-| global-route overflow | none | none | R7, 6b5435f |
-| detailed-route markers | none | 0, in 2 h 34 min on 14 threads (37.5 GB peak) | R7, 6b5435f |
-| lvs, drc, routing, IR drop, power | pass | pass; 619,992 um of wire, 1,074,685 vias; 81.0 mW (46.4 mW in the macros); IR drop 1.05% on VDD and 0.99% on VSS | R7, 6b5435f |
-| scan shift through the final netlist | 16 chains | 16 chains of 929 to 930 flops, 14,871 flops (`make scan-shift-final`) | R7, 6b5435f |
-| four-state reset check | no unknown control output | pass (`make xcheck`) | R7, 6b5435f |
-| SLVT share | at most 28% | 11.09% of 100,800 cells (`make vt-share`) | R7, 6b5435f |
-| cells | about 50,000 placed (requirements' estimate), 100,000 (locked limits) | 97,739 at synthesis, 100,800 on the final layout | R7, 6b5435f |
-| hold buffers | none set | 4,855 at the tree and 578 at global route (R5: 9,956 and 1,048) | R7, 6b5435f |
-| starting utilization | 54% | 54.18% | R7, 6b5435f |
-| outline | 3:2, north edge long | core 250.560 x 166.320 um (1.5065:1) | R7, 6b5435f |
-| bench, coverage, mutants | pass; 90% of lines and branches; 85% and 70% of mutants | pass; 99.8% of lines, 99.1% of branches; 28 of 30 and 19 of 20 mutants caught, one proved equivalent, 3 survivors, proved unable to change an output under the conditions that the verification plan states (`make formal`, `make formal-gradient`, at 0bce016) | R7, 6b5435f |
+| full `signoff run` | SIGNOFF PASS | SIGNOFF PASS, 28 checks passed; the project's checks and their failing cases pass | R8, 510b867 |
+| window cycles (bench `workload`) | at most 14,100 | 13,709 | R8 sign-off `bench` |
+| die area (goal of the locked limits) | at most 43,493 um2 | 43,492.7 um2 (die 254.880 x 170.640 um, core 250.560 x 166.320 um) | R8 |
+| setup slack, sign-off, SS, TT and FF, both modes | at least 0; release 1.1 keeps 15 ps at SS | +15.2 ps at SS (`func`), +130.5 at TT, +187.3 at FF; `shift` +3,110.8 ps at SS | R8 |
+| hold slack, sign-off, SS, TT and FF, both modes | at least 0; release 1.1 keeps 10 ps | +10.3 ps at FF, +19.2 at TT, +21.9 at SS, the same in both modes, after 11 threshold swaps in the ECO (+1.4 ps before) | R8 |
+| `scan_en` in `shift`, sign-off | setup and hold at least 0 | setup +3,110.8 ps at SS (to an SE pin), hold within the mode's +10.3 ps | R8 |
+| clock skew over register and SRAM clock pins, final layout (`make clock-skew`, extracted) | at most 80 ps at SS, TT and FF | 54.3, 43.6 and 39.4 ps | R8 |
+| clock-pin slew at TT (sign-off `clocks`) | at most 60 ps | 42.4 ps at `u_track_b.g_merge[0].upper[50]/CLK`, no pin over 60 | R8 |
+| timing views against the port budgets and the flat timing (`make view-budgets`) | every port group meets its budget; no view reads more than 1 ps over the flat timing | pass at SS and FF; worst setup slack 33.6 ps (`rb_valid`, `rb_data` at SS), worst hold slack 18.2 ps (`scan_in` at FF); views at most 0.0 ps over the flat timing | R8 |
+| abstract, SPEF and hand-off SDCs against the final layout (`make abstract-lef`, `spef-nets`, `handoff-sdc`) | equal pins and shapes; every net annotated; slack within 1 ps | pass; 234 pins; 109,993 nets; every mode, corner and port group equal to 0.1 ps | R8 |
+| routed setup slack of `enable` and `taps` at SS (`make group-slack`, extracted) | positive | +45.9 ps and +702.0 ps | R8 |
+| setup and hold after global route | at least 0 | setup +16.5 ps at SS, hold +3.6 ps at FF | R8 |
+| placed setup slack at SS, all groups | at least -50 ps | +55.7 ps, TNS 0 (`enable` +139.3, `taps` +681.0) | R8 |
+| slew and capacitance (sign-off `electrical`) | within the limits | pass, 13 of 13 items | R8 |
+| global-route overflow | none | none | R8 |
+| detailed-route markers | none | 0, in 57 min on 14 threads (37.7 GB peak) | R8 |
+| lvs, drc, routing, IR drop, power | pass | pass; 622,545 um of wire, 1,108,677 vias; 81.2 mW (46.4 mW in the macros); IR drop 1.05% on VDD and 0.99% on VSS | R8 |
+| scan shift through the final netlist | 16 chains | 16 chains of 929 to 930 flops, 14,871 flops (`make scan-shift-final`) | R8 |
+| four-state reset check | no unknown control output | pass (`make xcheck`) | R8 |
+| SLVT share | at most 28% | 10.25% of 108,984 cells (`make vt-share`) | R8 |
+| cells | about 50,000 placed (requirements' estimate), 100,000 (locked limits) | 97,739 at synthesis, 108,984 on the final layout | R8 |
+| hold buffers | none set | 4,855 at the tree and 8,762 at global route, whose hold margin is 20 ps (R7: 4,855 and 578 at 10 ps) | R8 |
+| starting utilization | 54% | 54.18% | R8 |
+| outline | 3:2, north edge long | core 250.560 x 166.320 um (1.5065:1) | R8 |
+| bench, coverage, mutants | pass; 90% of lines and branches; 85% and 70% of mutants | pass; 99.8% of lines, 99.1% of branches; 28 of 30 and 19 of 20 mutants caught, one proved equivalent, 3 survivors, proved unable to change an output under the conditions that the verification plan states (`make formal`, `make formal-gradient`, at 0bce016) | R8 sign-off |
 | window cycles at `LANES` = 2 (project simulation) | none (2 lanes miss the target) | 19,341 | `make sim-lanes2`, a033aa2 |
 | `make ci` time | about 20 minutes | 19 min 54 s from a fresh clone (run C4), 18 min 17 s at debe5d6 and 17 min 36 s at ad6047b | C4, 3689c5c, debe5d6 and ad6047b |
 
-The requirements estimate about 50,000 placed cells. `LANES` = 3 is fixed by the throughput target, and the netlist has 97,739 cells at synthesis; the block specification, section "Planned size", gives the breakdown by unit. Run R7's final layout has 100,800 cells, taps, fill and macros aside, of which 5,433 are hold buffers. The block is one flat level, so its sign-off timing is already flat, and no hierarchical timing applies.
+The requirements estimate about 50,000 placed cells. `LANES` = 3 is fixed by the throughput target, and the netlist has 97,739 cells at synthesis; the block specification, section "Planned size", gives the breakdown by unit. Run R8's final layout has 108,984 cells, taps, fill and macros aside, after 13,617 hold buffers were inserted (R7: 100,800 cells and 5,433 hold buffers). The block is one flat level, so its sign-off timing is already flat, and no hierarchical timing applies.
 
 ## Closed and open
+
+Closed in run R8:
+
+- Hold margin. Global route repairs hold with 20 ps to spare, set from R7's loss between the estimate and the routed extraction, and the ECO repairs hold to 10 ps and setup to 15 ps on the routed database by threshold swaps, then delay cells whose nets alone are routed again. Hold is +10.3 ps at FF (+3.0 ps in R7). The loss lies in the global-route estimate of the clock tree and data paths against the extraction, at SRAM inputs and scan inputs (record runs/R8_hold_margin.rst).
+- Liberty views. Each view's setup and hold arcs carry the block's derates, its clock-to-output arcs equal the flat timing of its own check, its comment gives the cell-delay derate of the other check, and every pin has its capacitance and limits. `make view-budgets` applies what the chip will apply and finds no port group reading more slack than the flat timing (integration notes, section "Port timing").
+- The abstract, the SPEF and the hand-off SDCs are checked against the final layout by `make abstract-lef`, `spef-nets` and `handoff-sdc`, each with a failing case. The hand-off SDCs are now written for each corner, because a single SS file read FF port slack 2.6 to 3.1 ps off.
+- Release naming. Releases are named by commit in the table above.
 
 Closed in run V1:
 
@@ -78,10 +86,11 @@ Closed in run R6:
 Open:
 
 - The mutant survivors `lane_select`, `done_a_seen` and `gradient_on` stay in the sign-off mutant figures. Each is proved unable to change an output, `lane_select` and `done_a_seen` by `make formal` and `gradient_on` by `make formal-gradient`. For `done_a_seen` the equal pass-done pulses of the two tracks are proved and the sequencer's step is read from its RTL. The `gradient_on` proof assumes that `adapt` and `pass_num` hold through a pass, which the sequencer's RTL meets (verification plan, section "Mutant survivors").
-- The timing views carry no derate, so they read about 5% of each port arc more slack than sign-off's flat timing (integration notes, section "Port timing"). They carry no maximum capacitance or transition, and there is no TT view.
-- The abstract LEF, the SPEF and the hand-off SDCs are not read by sign-off or by a project check.
-- Hold slack inside the block is +3.0 ps at FF. The views hold no internal paths, so the chip should time the block flat for hold at FF (integration notes, section "Open items").
+- The ECO's delay-cell repair with its incremental route did not run on the block's layout in R8, because threshold swaps left nothing under either margin. It ran on a small routed block only.
+- Each view is exact for its own check, and its other check needs the wider derate in its comment. There is no TT view.
+- The views, abstract, SPEF and SDCs are checked by the project's checks, not by sign-off.
 - The leaf clock nets are routed as signals and mostly stay on M2 and M3. The tree is balanced again on the global routes to allow for it (record runs/R6_clock_routing.rst).
+- `duplicates` still pairs the setup and hold swap loops of `flow/eco.tcl`, and `floorplan.tcl` with `check_floorplan.tcl`, `common.tcl` with `place.tcl` and `clock.tcl` with `clock_skew.tcl`. They were kept so that the stages up to the tree stay those of release 1.0 and the ECO stays as R8 ran it.
 
 ## Sustained load
 
@@ -89,7 +98,7 @@ The three `stalls` runs of the bench (`+test=stalls`, seeds 1, 2 and 3, at `LANE
 
 ## Hand-off views
 
-`make views` builds every stage that is not up to date and then the views, all under `build/`; from a clean checkout that took about 4 hours 45 minutes in run R7.
+`make views` builds every stage that is not up to date and then the views, all under `build/`; in run R8 the stages took about 3 hours added up (4 hours 45 minutes in run R7, whose detailed route took 2 hours 34 minutes against R8's 57).
 
 | view | file under `build/` |
 |---|---|
@@ -98,7 +107,7 @@ The three `stalls` runs of the bench (`+test=stalls`, seeds 1, 2 and 3, at `LANE
 | Liberty timing views at SS and FF, one session a corner | `views/nilgiri_itic_ss.lib`, `views/nilgiri_itic_ff.lib` |
 | routed Verilog netlist, without and with supply pins and physical cells | `final/nilgiri_itic.v`, `final/nilgiri_itic.pwr.v` |
 | SPEF at SS and FF | `views/nilgiri_itic.ss.spef`, `views/nilgiri_itic.ff.spef` |
-| SDC of the `func` and `shift` modes, budgets resolved on the final layout | `views/nilgiri_itic.func.sdc`, `views/nilgiri_itic.shift.sdc` |
+| SDC of the `func` and `shift` modes for each corner, budgets resolved on the final layout | `views/nilgiri_itic.func.ss.sdc`, `views/nilgiri_itic.func.ff.sdc`, `views/nilgiri_itic.shift.ss.sdc`, `views/nilgiri_itic.shift.ff.sdc` |
 
 The integration notes (doc/integration.rst) give the pins, supply straps and IR drop, clock insertion delay, port timing, scan chains and scan-enable settling, how each view is made and what it was checked against, and which figures rest on the typical-only SRAM views.
 
@@ -133,8 +142,8 @@ The project needs the `signoff` command installed on the build machine: it is th
 | `make backend`, `make views` | clock tree, global and detailed route, the timing ECO on the routed database, finish (fill, GDS, netlist), and the hand-off views |
 | `make cts`, `make route`, `make eco`, `make final` | one stage and those before it; each stage saves its database under `build/` and reruns only when the content of its inputs changes |
 | `make signoff` | every stage to GDS and the views, then the full `signoff` run with `--record` and, beside it, the project's own checks and their failing cases |
-| `make checks`, `make checks-bad` | the project's own checks (scan shift, four-state reset check, skew, Vt share, utilization, outline, routed path-group slack) and their failing cases |
-| `make view-budgets`, `make view-budgets-bad` | the SS and FF Liberty views timed against the port budgets, after `make views`, and its failing case |
+| `make checks`, `make checks-bad` | the project's own checks (scan shift, four-state reset check, skew, Vt share, utilization, outline, routed path-group slack, the views against the budgets and the flat timing, the abstract, SPEF and hand-off SDCs against the final layout) and their failing cases, after `make views` |
+| `make view-budgets`, `make abstract-lef`, `make spef-nets`, `make handoff-sdc` | single checks of `make checks`, each with a `-bad` failing case |
 | `make scan-en-report` | the scan enable's latest arrival and worst slew at SS in `shift` on the final layout, after `make views` (a report, without a verdict) |
 
 Runs are pinned to `THREADS` (default 8), and detailed routing to `DROUTE_THREADS` (default 14).
@@ -143,4 +152,4 @@ The timing ECO's `ECO_REPAIR` is `hold` by default: endpoints under 10 ps of hol
 
 ## CI
 
-CI runs `.ci/run`, which installs the Debian packages it needs, checks for the EDA tools and the ASAP7 platform, and runs `make ci` as two jobs of six threads each. Synthesis, floorplan and power grid are the release stages. The CI placement (`flow/place_ci.tcl`) is the release placement with global placement neither timing-driven nor routability-driven, and it is written to `build/place_ci`, which no later stage reads. Its slack is therefore not the release figure (-14.1 ps at SS against the release placement's +55.7 ps), and CI judges no placed slack. Run C4 (commit 3689c5c, from a fresh clone with an empty build folder and home, nothing else running) took 19 minutes 54 seconds, within the requirements' aim of 20, and run C3 at two threads a job took 21 minutes 13 seconds. Run P3, with the release placement and the parts one after another, took 65 minutes. Synthesis, on one thread, is 9.5 minutes of the critical path. CI does not run the tree, routing, the full sign-off or the project's checks on the final layout: those run in `make signoff`, about 5 hours 40 minutes (run R7: 5 h 37 min).
+CI runs `.ci/run`, which installs the Debian packages it needs, checks for the EDA tools and the ASAP7 platform, and runs `make ci` as two jobs of six threads each. Synthesis, floorplan and power grid are the release stages. The CI placement (`flow/place_ci.tcl`) is the release placement with global placement neither timing-driven nor routability-driven, and it is written to `build/place_ci`, which no later stage reads. Its slack is therefore not the release figure (-14.1 ps at SS against the release placement's +55.7 ps), and CI judges no placed slack. Run C4 (commit 3689c5c, from a fresh clone with an empty build folder and home, nothing else running) took 19 minutes 54 seconds, within the requirements' aim of 20, and run C3 at two threads a job took 21 minutes 13 seconds. Run P3, with the release placement and the parts one after another, took 65 minutes. Synthesis, on one thread, is 9.5 minutes of the critical path. CI does not run the tree, routing, the full sign-off or the project's checks on the final layout: those run in `make signoff`, 5 h 37 min from an empty build folder in run R7; in run R8 the stages and the closing sign-off added up to about 3 h 40 min.
