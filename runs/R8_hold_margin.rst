@@ -178,8 +178,8 @@ project's checks and their failing cases, from 18:44 to 19:21 (37 minutes), with
 
 The figures written to runs/signoff.csv changed from R7's in cell area (14,600 to 15,196.7 um2), setup (+19.6 to
 +15.2 ps), hold (+3.0 to +10.3 ps), power (80.96 to 81.21 mW) and wire length (619,992 to 622,545 um). IR drop is
-1.05% on VDD and 0.99% on VSS, as in R7. The final layout has 108,984 cells, taps, fill and macros aside, of which
-13,617 are hold buffers (4,855 at the tree, 8,762 at global route), and SLVT is 10.25% of them.
+1.05% on VDD and 0.99% on VSS, as in R7. The final layout has 108,984 cells, taps, fill and macros aside, after
+13,617 hold buffers were inserted (4,855 at the tree, 8,762 at global route), and SLVT is 10.25% of them.
 
 Every project check and failing case passed. The new ones gave:
 

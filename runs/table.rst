@@ -160,6 +160,17 @@ Placed timing is at SS with ideal clocks, 5% derates and 30 ps of setup uncertai
      - SIGNOFF PASS, 29 checks with ``record``; nothing open
      - 41,673
      - V1_release
+   * - R8
+     - a033aa2, flow a71b846 (routing), 983c507 (ECO), 510b867 (views, checks)
+     - every stage from an empty build folder; ``make signoff`` from a fresh clone of 510b867 on that build
+     - 108,984 on the final layout
+     - 15.2 (sign-off)
+     - 0.0
+     - +10.3 ps (sign-off, worst corner)
+     - none
+     - 0 router markers; SIGNOFF PASS, 28 checks; every own check and failing case passes
+     - 41,673
+     - R8_hold_margin
    * - C1, C2, C3, C4
      - a033aa2, flow 3cb81bb, 06a07ec, a8110ef and 3689c5c
      - CI placement, neither timing-driven nor routability-driven (``make ci``; C4 at six threads a job, 19 min 54 s)
