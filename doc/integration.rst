@@ -99,7 +99,7 @@ Clock
 
 ``clk`` enters at the south edge and drives a tree of ``BUFx12`` buffers, mostly on M5, with every SRAM clocked from a free-running leaf. The tree stage balances it to within 40 ps at SS on estimated parasitics, and the global-route stage balances it again on the global routes, because the leaf nets route on M2 and M3 with the signals (run R6's record on clock routing). The pin load is 9.48 fF in the SS view and 9.63 fF in the FF view. The port budgets count from the mean arrival at the registers, so the chip should treat that mean as the block's insertion delay.
 
-.. list-table:: Clock insertion delay from the ``clk`` pin, ps, run R6
+.. list-table:: Clock insertion delay from the ``clk`` pin, ps, run R8
    :header-rows: 1
    :widths: 46 18 18 18
 
@@ -108,17 +108,13 @@ Clock
      - TT
      - FF
    * - mean arrival over the register clock pins, final layout, extracted (sign-off)
-     - 406.4
-     - 296.6
-     - 234.1
+     - 407.3
+     - 297.4
+     - 234.8
    * - earliest to latest arrival over register and SRAM clock pins, final layout, extracted (``make clock-skew``)
-     - 382.4 to 430.0
-     - 279.2 to 317.4
-     - 218.7 to 253.7
-   * - clock-tree path of the timing model, shortest and longest, rising edge
-     - 349.6 to 413.8
-     - no view
-     - 206.1 to 249.3
+     - 383.3 to 437.6
+     - 279.8 to 323.3
+     - 219.0 to 258.4
    * - mean arrival after the tree, estimated parasitics (tree stage)
      - 397.0
      - 288.5
@@ -128,9 +124,9 @@ Clock
      - not computed
      - 255.6
 
-The spread in the second row is 47.6 ps at SS, 38.2 ps at TT and 34.9 ps at FF, within the skew limit of 80 ps. The global-route estimate of the insertion delay is about 50 ps above the extracted figure at SS, so the chip should take the extracted rows.
+The spread in the second row is 54.3 ps at SS, 43.6 ps at TT and 39.4 ps at FF, within the skew limit of 80 ps (47.6, 38.2 and 34.9 ps in run R7). The global-route estimate of the insertion delay is about 40 ps above the extracted figure at SS, so the chip should take the extracted rows. The clock-tree path inside the timing views (349.6 to 413.8 ps at SS and 206.1 to 249.3 ps at FF in run R6) was not read out of run R8's views.
 
-In run R6 the registers on port paths lie within 21.8 ps of the mean at SS, 16.3 ps at TT and 16.9 ps at FF, against sign-off's limit of 50 ps.
+In run R8 the registers on port paths lie within 21.9 ps of the mean at SS, 17.2 ps at TT and 16.2 ps at FF, against sign-off's limit of 50 ps.
 
 Port timing
 -----------
