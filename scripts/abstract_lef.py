@@ -22,37 +22,24 @@ def fail(message):
     sys.exit(1)
 
 
-def statements(path):
-    """The words of every DEF statement, which ends at a semicolon or is an END line."""
-    words = []
-    with open(path) as handle:
-        for number, line in enumerate(handle, 1):
-            if line.lstrip().startswith("#"):
-                continue
-            line_words = line.replace(";", " ; ").split()
-            if not words and line_words[:1] == ["END"]:
-                yield number, line_words
-                continue
-            for word in line_words:
-                if word == ";":
-                    yield number, words
-                    words = []
-                else:
-                    words.append(word)
-    if words:
-        raise ParseError(f"{path}: the last statement has no semicolon")
-
-
 # LEF opens and closes blocks with lines that carry no semicolon.
 BLOCK_WORDS = {"MACRO", "PIN", "PORT", "OBS", "END", "UNITS", "PROPERTYDEFINITIONS"}
 
 
-def lef_statements(path):
+def statements(path, lef=False):
+    """The words of every statement, which ends at a semicolon, or is an END line (DEF) or a block line (LEF)."""
     words = []
     with open(path) as handle:
         for number, line in enumerate(handle, 1):
-            line_words = line.split("#", 1)[0].replace(";", " ; ").split()
-            if not words and line_words and line_words[0] in BLOCK_WORDS and ";" not in line_words:
+            if lef:
+                line_words = line.split("#", 1)[0].replace(";", " ; ").split()
+                opens = line_words and line_words[0] in BLOCK_WORDS and ";" not in line_words
+            else:
+                if line.lstrip().startswith("#"):
+                    continue
+                line_words = line.replace(";", " ; ").split()
+                opens = line_words[:1] == ["END"]
+            if not words and opens:
                 yield number, line_words
                 continue
             for word in line_words:
@@ -85,7 +72,7 @@ def read_lef(path, units_def):
     state = "top"
     pin = None
     layer = None
-    for number, words in lef_statements(path):
+    for number, words in statements(path, lef=True):
         where = f"{path} line {number}"
         keyword = words[0] if words else ""
         if state == "top":
