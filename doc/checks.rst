@@ -256,32 +256,40 @@ The scripts take the same inputs from the environment (``ABSTRACT_LEF``, ``FINAL
 Results
 -------
 
-The checks ran on run R6's final database and netlist at commit 77515bd, in a clone of their own, and again inside run R7's ``make signoff`` (commit 6b5435f), with the same figures, and each failing case failed with its expected line both times.
+The checks ran inside run R8's closing ``make signoff`` (commit 510b867) on the final database, netlist and views of that run, and every check passed and every failing case failed with its expected line.
 
 .. list-table::
    :header-rows: 1
    :widths: 22 78
 
    * - check
-     - result, runs R6 and R7
+     - result, run R8
    * - ``scan-shift``, ``scan-shift-final``
      - pass, 16 chains of 929 to 930 flops, 14,871 in all, on the placed database and on the final netlist
    * - ``xcheck``
      - pass, control outputs known in every cycle from reset to cycle 200
    * - ``clock-skew``
-     - pass, 47.6 ps at SS, 38.2 ps at TT, 34.9 ps at FF
+     - pass, 54.3 ps at SS, 43.6 ps at TT, 39.4 ps at FF
    * - ``vt-share``
-     - pass, SLVT 11.09% of 100,800 cells
+     - pass, SLVT 10.25% of 108,984 cells
    * - ``utilization``
      - pass, 54.18%
    * - ``group-slack``
-     - pass, ``enable`` +45.3 ps over 2,009 endpoints, ``taps`` +705.1 ps over 603 endpoints
+     - pass, ``enable`` +45.9 ps over 2,009 endpoints, ``taps`` +702.0 ps over 603 endpoints
    * - ``outline``
      - pass, core 250.560 x 166.320 um (1.5065:1), pins north 98, east 99, south 35
+   * - ``view-budgets``
+     - pass, every port group within its budget at SS and FF, and no view over the flat timing (integration notes, section "Port timing")
+   * - ``abstract-lef``
+     - pass, 234 pins, 2 of them supply pins with 24 shapes, obstructions M1 to M9 east of x = 2.16 um
+   * - ``spef-nets``
+     - pass, 109,993 nets annotated at SS and FF, 12 single-pin nets exempt
+   * - ``handoff-sdc``
+     - pass, every mode, corner and port group equal to the own timing to 0.1 ps (``func`` at FF: hold +10.3 ps, inputs hold +16.8 ps)
 
-``make view-budgets`` and its failing case ran on run R6's views at commit 6971cd4, and the check again on run R7's views with the same figures. Every port group passed at SS and FF (table in the integration notes, section "Port timing"), and the failing case failed with ``FAIL view_budgets ss rb_ready: setup slack -905.6 ps against the 650 ps output budget``. The check takes about 4 minutes, most of it in the two sessions that measure the mean clock arrival.
+On run R7 (release 1.0) the checks that existed then gave 47.6, 38.2 and 34.9 ps of skew, 11.09% SLVT of 100,800 cells and ``enable`` +45.3 ps, ``taps`` +705.1 ps. The first run of ``handoff-sdc`` on R8's views, with one hand-off SDC written at SS, failed at FF by 2.6 to 3.1 ps on the port items, which led to an SDC for each corner (see Hand-off SDCs). After the release commit, the DEF and LEF statement readers of ``scripts/abstract_lef.py`` were merged, and ``abstract-lef`` and its failing case gave the same lines again.
 
-At commit 3689c5c the clock-skew, group-slack and view-budget checks took their library loading, extraction and input checks from one shared file, ``scripts/check_common.tcl``. The three checks and their failing cases ran again on run R7's final database and views in a clone of that commit, and each gave the same lines as before, the failing cases included. A missing ``FLOW_HOME``, an unknown platform folder, a missing constraints file and an empty ``DATABASE`` each made a check fail with its own line.
+At commit 3689c5c the clock-skew, group-slack and view-budget checks took their library loading, extraction and input checks from one shared file, ``scripts/check_common.tcl``. A missing ``FLOW_HOME``, an unknown platform folder, a missing constraints file and an empty ``DATABASE`` each made a check fail with its own line.
 
 Scan-enable report
 ------------------
