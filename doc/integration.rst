@@ -300,7 +300,7 @@ Every flop is a scan flop, in 16 chains from ``scan_in[i]`` to ``scan_out[i]``. 
 
 The 16 chains hold 14,871 flops. The scan flops store the inverse of their scan input, so a chain of odd length (929) returns its pattern inverted and a chain of even length (930) returns it unchanged.
 
-The chains shift at a period of 10 ns with ``scan_en`` high, and every clock gate passes the clock while ``scan_en`` is high. On the final netlist of run R7, ``make scan-shift-final`` shifted an independent pattern through each chain for 1,924 cycles at 10 ns and found all 16 chains at the lengths above. Sign-off timed the shift mode on run R7's layout at +3,080 ps setup at SS (on a ``scan_en`` path to an SE pin) and +3.0 ps hold at FF. On run R8's layout the flow's own timing with ``scan_en`` free gives at least +10.3 ps of hold at FF.
+The chains shift at a period of 10 ns with ``scan_en`` high, and every clock gate passes the clock while ``scan_en`` is high. On the final netlist of run R7, ``make scan-shift-final`` shifted an independent pattern through each chain for 1,924 cycles at 10 ns and found all 16 chains at the lengths above. Sign-off timed the shift mode on run R8's layout at +3,110.8 ps setup at SS (on a ``scan_en`` path to an SE pin) and +10.3 ps hold at FF (R7: +3,080 ps and +3.0 ps).
 
 ``scan_en`` is timed in the shift mode against its port budget (input delay up to 4,000 ps after the mean clock arrival, at the 10 ns shift period). It reaches 14,871 SE pins and the 139 clock gates' test enables through its port buffer, hold buffers and a buffer tree that repair builds, 274 buffers in all. On run R7's final layout at SS, ``make scan-en-report`` gives the same lines as on R6's:
 
