@@ -171,6 +171,17 @@ Placed timing is at SS with ideal clocks, 5% derates and 30 ps of setup uncertai
      - 0 router markers; SIGNOFF PASS, 28 checks; every own check and failing case passes
      - 41,673
      - R8_hold_margin
+   * - V2
+     - a033aa2, R8's build, release commit 0053036
+     - ``signoff run --release`` on R8's databases
+     - 108,984 on the final layout
+     - 15.2 (sign-off)
+     - 0.0
+     - +10.3 ps (sign-off, worst corner)
+     - none
+     - SIGNOFF PASS, 29 checks with ``record``; nothing open
+     - 41,673
+     - V2_release
    * - C1, C2, C3, C4
      - a033aa2, flow 3cb81bb, 06a07ec, a8110ef and 3689c5c
      - CI placement, neither timing-driven nor routability-driven (``make ci``; C4 at six threads a job, 19 min 54 s)

@@ -8,7 +8,7 @@ The routed and filled design of run R8 (release 1.1, RTL a033aa2), drawn by `scr
 
 ## Status
 
-Run R8 (record runs/R8_hold_margin.rst) built release 1.1 on an empty build folder. Its closing `make signoff`, from a fresh clone of commit 510b867 on that build, gave SIGNOFF PASS with 28 checks passed, and every project check and failing case passed beside it. The block keeps 10 ps of hold at every corner in both modes (+10.3 ps at FF, +19.2 at TT, +21.9 at SS) and 15 ps of setup at SS (+15.2 ps), and its views carry their derates and pin limits and are checked against the final layout. Release 1.0 (runs R7 and V1) stays as it was signed off.
+Run R8 (record runs/R8_hold_margin.rst) built release 1.1 on an empty build folder. Its closing `make signoff`, from a fresh clone of commit 510b867 on that build, gave SIGNOFF PASS with 28 checks passed, and every project check and failing case passed beside it. The block keeps 10 ps of hold at every corner in both modes (+10.3 ps at FF, +19.2 at TT, +21.9 at SS) and 15 ps of setup at SS (+15.2 ps), and its views carry their derates and pin limits and are checked against the final layout. Run V2 (record runs/V2_release.rst) signed off release 1.1, commit 0053036, with `signoff run --release`: SIGNOFF PASS with 29 checks passed, `record` among them, and nothing open. Release 1.0 (runs R7 and V1) stays as it was signed off.
 
 ## Releases
 
@@ -17,8 +17,9 @@ A release is named by its commit. The repository carries no tags where it is han
 | release | commit | built by | signed off by | verdict |
 |---|---|---|---|---|
 | 1.0 | 98266f7 | run R7, one `make signoff` from a fresh clone of 6b5435f (record runs/R7_make_signoff.rst) | run V1, `signoff run --release` on R7's build (record runs/V1_release.rst) | SIGNOFF PASS, 29 checks passed, nothing open |
+| 1.1 | 0053036 | run R8, every stage on an empty build folder, then `make signoff` from a fresh clone of 510b867 (record runs/R8_hold_margin.rst) | run V2, `signoff run --release` on R8's build (record runs/V2_release.rst) | SIGNOFF PASS, 29 checks passed, nothing open |
 
-Between 6b5435f and 98266f7 only documents, run records and project checks changed, and no flow stage or sign-off input reads them. Release 1.1 reruns the routing stages of release 1.0 on the same RTL, floorplan and placement. `signoff/pending` has no row, so no target is open. The open items below are outside the targets.
+Between 6b5435f and 98266f7 only documents, run records and project checks changed, and no flow stage or sign-off input reads them. Release 1.1 reruns the routing stages of release 1.0 on the same RTL, floorplan and placement. Between 510b867 and 0053036 only runs/signoff.csv, run records, documents and a report script changed. `signoff/pending` has no row, so no target is open. The open items below are outside the targets.
 
 ## Targets
 
