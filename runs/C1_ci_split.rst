@@ -176,3 +176,11 @@ most four threads. All four proofs passed and both failing cases failed as expec
 
 A third, from a fresh clone of commit ad6047b, which adds ``make formal-gradient`` outside CI, took 1,056 s
 (17 min 36 s) with exit status 0 and the same results.
+
+C5
+--
+
+``.ci/run`` from a fresh clone of commit 37f72b6 (release 1.1 with its records), with an empty home and build folder,
+took 507 seconds (8 minutes 27 seconds) and exited 0, with every step and failing case as in C4. It ran on another
+machine of the same kind than C4, with nothing else running. Run R8's stages on that machine were also faster than
+R7's (detailed route 57 minutes against 2 hours 34 minutes), so the gain is the machine's, not the project's.

@@ -53,7 +53,7 @@ Every figure is from run R8 (make signoff at commit 510b867, RTL a033aa2, record
 | outline | 3:2, north edge long | core 250.560 x 166.320 um (1.5065:1) | R8 |
 | bench, coverage, mutants | pass; 90% of lines and branches; 85% and 70% of mutants | pass; 99.8% of lines, 99.1% of branches; 28 of 30 and 19 of 20 mutants caught, one proved equivalent, 3 survivors, proved unable to change an output under the conditions that the verification plan states (`make formal`, `make formal-gradient`, at 0bce016) | R8 sign-off |
 | window cycles at `LANES` = 2 (project simulation) | none (2 lanes miss the target) | 19,341 | `make sim-lanes2`, a033aa2 |
-| `make ci` time | about 20 minutes | 19 min 54 s from a fresh clone (run C4), 18 min 17 s at debe5d6 and 17 min 36 s at ad6047b | C4, 3689c5c, debe5d6 and ad6047b |
+| `make ci` time | about 20 minutes | 8 min 27 s from a fresh clone of 37f72b6 on R8's machine (run C5); 19 min 54 s from a fresh clone on R7's (run C4) | C5, 37f72b6; C4, 3689c5c |
 
 The requirements estimate about 50,000 placed cells. `LANES` = 3 is fixed by the throughput target, and the netlist has 97,739 cells at synthesis; the block specification, section "Planned size", gives the breakdown by unit. Run R8's final layout has 108,984 cells, taps, fill and macros aside, after 13,617 hold buffers were inserted (R7: 100,800 cells and 5,433 hold buffers). The block is one flat level, so its sign-off timing is already flat, and no hierarchical timing applies.
 
