@@ -182,5 +182,5 @@ C5
 
 ``.ci/run`` from a fresh clone of commit 37f72b6 (release 1.1 with its records), with an empty home and build folder,
 took 507 seconds (8 minutes 27 seconds) and exited 0, with every step and failing case as in C4. It ran on another
-machine of the same kind than C4, with nothing else running. Run R8's stages on that machine were also faster than
+machine of the same kind as C4's, with nothing else running. Run R8's stages on that machine were also faster than
 R7's (detailed route 57 minutes against 2 hours 34 minutes), so the gain is the machine's, not the project's.
