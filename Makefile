@@ -91,7 +91,7 @@ check-floorplan: $(PLACED_DB)
 	BUILD=$(BUILD) FLOORPLAN_DB=$(PLACED_DB) $(OPENROAD) scripts/check_floorplan.tcl
 
 # The check must fail on a copy of the placed database with a decision macro turned R90, an sd_* pin moved to
-# the north edge and the signals given M2 to M7.
+# the north edge and the clock tree nets given M4 to M7.
 BAD := $(BUILD)/check_bad
 check-floorplan-bad: $(PLACED_DB)
 	mkdir -p $(BAD)

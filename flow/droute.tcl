@@ -15,8 +15,7 @@ if {![grt::have_routes]} {
 }
 
 # detailed route
-# The detailed router takes one layer range for every net from the signal range, so it is given M2 to M7: the tree's
-# nets run on M6 and M7, and global route also leaves some signal nets there where M2 to M5 are crowded.
+# The detailed router takes one layer range for every net from the signal range, M2 to M7, as global route does.
 set_routing_layers -signal M2-M7 -clock M6-M7
 detailed_route -output_drc $out_dir/reports/drc.rpt -drc_report_iter_step 10 -verbose 1
 

@@ -19,12 +19,14 @@ source $platform/setRC.tcl
 source [file join [file dirname [info script]] wire_rc.tcl]
 
 # global route
-# Signals and leaf clock nets use M2 to M5, the nets between tree cells M6 and M7 with twice the spacing, so that the
-# tree's layers carry mostly its own capacitance in the estimate. The router has no per-net range and still puts some
-# signal nets on M6 and M7 where M2 to M5 are crowded (1,328 nets on run R9), without overflow. M8 and M9 carry the
-# power grid only. The adjustment is the platform's.
+# The nets between tree cells route on M6 and M7 with twice the spacing. Signals and leaf clock nets may use M2 to M7,
+# as in release 1.1. Run R9 gave signals M2 to M5, but this router has no layer range per net and still put 39,700 um
+# of signal guides on M6 there, among them repair nets beside the decision macros' M5/M6 macro grids, where the
+# detailed router did not converge. The wire model gives M6 and M7 the tree's capacitance, so signal nets there are
+# estimated low (release 1.1 routed 8.5% of its signal wire on M6 and M7); the ECO times them on the extraction. M8
+# and M9 carry the power grid only. The adjustment is the platform's.
 file delete {*}[glob -nocomplain $out_dir/reports/congestion*.rpt]
-set_routing_layers -signal M2-M5 -clock M6-M7
+set_routing_layers -signal M2-M7 -clock M6-M7
 set trunk_nets [apply_trunk_rule]
 puts "clock trunk rule on $trunk_nets nets"
 set_global_routing_layer_adjustment M2-M7 0.25
