@@ -91,7 +91,7 @@ check-floorplan: $(PLACED_DB)
 	BUILD=$(BUILD) FLOORPLAN_DB=$(PLACED_DB) $(OPENROAD) scripts/check_floorplan.tcl
 
 # The check must fail on a copy of the placed database with a decision macro turned R90, an sd_* pin moved to
-# the north edge and the clock tree nets given M4 to M7.
+# the north edge and the signals given M2 to M5.
 BAD := $(BUILD)/check_bad
 check-floorplan-bad: $(PLACED_DB)
 	mkdir -p $(BAD)
@@ -103,7 +103,7 @@ check-floorplan-bad: $(PLACED_DB)
 	  'set x [ord::dbu_to_microns [expr {[$$die xMax] / 4}]]' \
 	  'set y [ord::dbu_to_microns [$$die yMax]]' \
 	  'place_pin -pin_name {sd_data[0]} -layer M5 -location [list $$x $$y] -pin_size {0.024 0.4} -force_to_die_boundary' \
-	  'set_routing_layers -signal M2-M7 -clock M4-M7' \
+	  'set_routing_layers -signal M2-M5 -clock M6-M7' \
 	  'write_db $(BAD)/nilgiri_itic.odb' > $(BAD)/damage.tcl
 	$(OPENROAD) $(BAD)/damage.tcl
 	! BUILD=$(BUILD) FLOORPLAN_DB=$(BAD)/nilgiri_itic.odb $(OPENROAD) scripts/check_floorplan.tcl 2>&1 | tee $(BAD)/check.log

@@ -221,7 +221,7 @@ Hold is repaired once, on the global routes, with 14 ps to spare at every corner
    * - SRAM
      - 218 ps clock to output in the typical view, 50 ps setup and hold at every corner
 
-The nets between tree cells route on M6 and M7 under a non-default rule of twice the default spacing at the default width, which every clock net that reaches no register, clock gate or SRAM clock pin carries. M6 and M7 have the lowest resistance of the routing layers, about 12 ohm/um against 18 on M4 and M5 and 30 on M2 and M3. The wire model gives M6 and M7 the trunk's own capacitance per micron, which the double spacing lowers by about a quarter (0.131 against 0.178 fF/um on M4 and M5 in run R8). Signals may use M6 and M7 too, as in release 1.1: the global router has no layer range per net, and run R9, which gave signals M2 to M5, still got 39,700 um of signal guides on M6 and did not converge in detailed route beside the macro grids there. Signal nets on M6 and M7 are therefore estimated low in capacitance until the ECO times them on the extraction. The width is not raised, because the extraction rules have one width per layer. The leaf nets, from the last buffer or clock gate to the clock pins, route with the signals, mostly on M2 and M3, under the default rule. Each reaches at most 12 registers within 30 um from pins on M1, a spacing rule there would take tracks in the densest rows, and their capacitance per micron is within 2% of the signal nets' own, so they need no wire model of their own.
+The nets between tree cells route on M4 to M7 under a non-default rule of twice the default spacing at the default width, which every clock net that reaches no register, clock gate or SRAM clock pin carries; the double spacing lowers their capacitance per micron by about a quarter (0.131 against 0.178 fF/um on M4 and M5 in run R8). They share those layers with the signals. Two plans that gave the tree layers of its own failed: with the tree on M6 and M7 and signals given M2 to M5 (run R9), the global router, which has no layer range per net, still put 39,700 um of signal guides on M6, and detailed route did not converge beside the decision macros' macro grids; with signals on M2 to M7 sharing M6 and M7 with a tree held to them (run R10), the first global route fought overflow for 130 extra iterations and took the rule off tree nets one by one. Since the tree shares its layers, the wire model gives every layer the signal nets' values, and the estimate reads the tree's capacitance high. The width is not raised, because the extraction rules have one width per layer. The leaf nets, from the last buffer or clock gate to the clock pins, route with the signals, mostly on M2 and M3, under the default rule. Each reaches at most 12 registers within 30 um from pins on M1, a spacing rule there would take tracks in the densest rows, and their capacitance per micron is within 2% of the signal nets' own, so they need no wire model of their own.
 
 The wire model that placement, the tree and global route estimate with is fitted to the extraction of a routed layout, layer by layer, by ``scripts/wire_rc.py``, which writes ``flow/wire_rc.tcl`` and names the run it was fitted on there. The global router's wire is longer than the detailed router's, about 5% in resistance and 8% in capacitance on the signal nets of run R8, and the layer values are divided by those ratios.
 
@@ -259,7 +259,7 @@ The floorplan follows the data flow, from the retry buffer at the north edge int
 
 The upper decision macros have their ``rd_out[0]`` pin 48 nm above their bottom edge, so abutting pairs leave no M4 spacing between a wire on that pin and the lower macro's obstruction. The gap is split as 0.96 um above the centre line and 1.2 um below it, multiples of the M4 track pitch, so that every macro pin stays on a track.
 
-Macros are placed only as R0, MX, MY or R180, on the manufacturing grid, with halos that leave room for pin access and hold buffers. Every macro stands flush with a core edge or at least 14 um from it, so that every row beside it gets taps. Signals route on M2 to M7, and the nets between clock tree cells on M6 and M7 under a double-spacing rule. The power grid has M1 and M2 rails, M5 and M6 straps, sparse M7 straps, and M8 and M9 straps, with the supply pins on M9. The macros are joined by macro grids on M5 and M6.
+Macros are placed only as R0, MX, MY or R180, on the manufacturing grid, with halos that leave room for pin access and hold buffers. Every macro stands flush with a core edge or at least 14 um from it, so that every row beside it gets taps. Signals route on M2 to M7, and the nets between clock tree cells on M4 to M7 under a double-spacing rule. The power grid has M1 and M2 rails, M5 and M6 straps, sparse M7 straps, and M8 and M9 straps, with the supply pins on M9. The macros are joined by macro grids on M5 and M6.
 
 The outline is a rectangle at 3:2 with the north edge long, sized for 54% starting utilization, where utilization is the standard cells of the netlist that enters placement, scan flops included, plus the nine macros, over the core area. The core must also be taller than the decision-macro stack (84 um of macros and the 2.16 um gap) with at least 14 um to spare above and below it.
 

@@ -16,7 +16,7 @@ if {![grt::have_routes]} {
 
 # detailed route
 # The detailed router takes one layer range for every net from the signal range, M2 to M7, as global route does.
-set_routing_layers -signal M2-M7 -clock M6-M7
+set_routing_layers -signal M2-M7 -clock M4-M7
 detailed_route -output_drc $out_dir/reports/drc.rpt -drc_report_iter_step 10 -verbose 1
 
 # antennas

@@ -24,7 +24,7 @@ read_corners {ss tt ff}
 set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFL* DFFASRHQN* DHL* DLL*}
 source $platform/setRC.tcl
 source [file join [file dirname [info script]] wire_rc.tcl]
-set_routing_layers -signal M2-M7 -clock M6-M7
+set_routing_layers -signal M2-M7 -clock M4-M7
 
 if {![grt::have_routes]} {
   fail "the routed database holds no global routes"

@@ -19,14 +19,16 @@ source $platform/setRC.tcl
 source [file join [file dirname [info script]] wire_rc.tcl]
 
 # global route
-# The nets between tree cells route on M6 and M7 with twice the spacing. Signals and leaf clock nets may use M2 to M7,
-# as in release 1.1. Run R9 gave signals M2 to M5, but this router has no layer range per net and still put 39,700 um
-# of signal guides on M6 there, among them repair nets beside the decision macros' M5/M6 macro grids, where the
-# detailed router did not converge. The wire model gives M6 and M7 the tree's capacitance, so signal nets there are
-# estimated low (release 1.1 routed 8.5% of its signal wire on M6 and M7); the ECO times them on the extraction. M8
-# and M9 carry the power grid only. The adjustment is the platform's.
+# The nets between tree cells route on M4 to M7 with twice the spacing, and signals and leaf clock nets on M2 to M7,
+# the layers of release 1.1. Two plans with layers of the tree's own failed: run R9 kept signals to M2 to M5 and the
+# tree on M6 and M7, but the router still put 39,700 um of signal guides on M6, and the detailed router did not
+# converge beside the decision macros' M5/M6 macro grids; run R10 let signals share M6 and M7 with the tree, and the
+# first global route fought overflow on them for 130 extra iterations, taking the rule off tree nets one by one. The
+# wire model gives every layer the signal nets' values, so the tree's nets, whose double spacing lowers their
+# capacitance by about a quarter, are estimated high. M8 and M9 carry the power grid only. The adjustment is the
+# platform's.
 file delete {*}[glob -nocomplain $out_dir/reports/congestion*.rpt]
-set_routing_layers -signal M2-M7 -clock M6-M7
+set_routing_layers -signal M2-M7 -clock M4-M7
 set trunk_nets [apply_trunk_rule]
 puts "clock trunk rule on $trunk_nets nets"
 set_global_routing_layer_adjustment M2-M7 0.25

@@ -81,7 +81,7 @@ check_supply
 read_sdc $func_sdc
 source $platform/setRC.tcl
 source [file join [file dirname [info script]] wire_rc.tcl]
-set_routing_layers -signal M2-M7 -clock M6-M7
+set_routing_layers -signal M2-M7 -clock M4-M7
 
 # global placement
 # Each timing-driven pass rebuffers the whole design, about 17 minutes at 100,000 cells, so there is one pass.

@@ -371,7 +371,7 @@ item layers {
   require {$low_name eq "M2" && $high_name eq "M7"} "signals route on $low_name to $high_name"
   set clock_low [[$tech findRoutingLayer [$block getMinLayerForClock]] getName]
   set clock_high [[$tech findRoutingLayer [$block getMaxLayerForClock]] getName]
-  require {$clock_low eq "M6" && $clock_high eq "M7"} "clock tree nets route on $clock_low to $clock_high"
+  require {$clock_low eq "M4" && $clock_high eq "M7"} "clock tree nets route on $clock_low to $clock_high"
   foreach net [$block getNets] {
     set supply [expr {[$net getSigType] in {POWER GROUND}}]
     foreach swire [$net getSWires] {
@@ -404,7 +404,7 @@ item layers {
     }
     require {[llength $pin_layers] > 0 && [lsort -unique $pin_layers] eq "M9"} "$name pins are on [lsort -unique $pin_layers]"
   }
-  format "signals on M2 to M7, clock tree nets on M6 and M7, M8 and M9 supply only, supply pins on M9"
+  format "signals on M2 to M7, clock tree nets on M4 to M7, M8 and M9 supply only, supply pins on M9"
 }
 
 if {$failures} {

@@ -29,7 +29,7 @@ switch -- $stage {
     fail "HOLD_STAGE must be cts or groute"
   }
 }
-set layers [expr {$flow eq "1.1" ? {M2-M7 M4-M7} : {M2-M7 M6-M7}}]
+set layers {M2-M7 M4-M7}
 
 # Removing the global route stage's buffers changes some thousand nets, which are routed again on their own by
 # default, as the stage does after its repairs, or with the whole design (HOLD_REROUTE=full).
