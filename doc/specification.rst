@@ -221,7 +221,7 @@ Hold is repaired once, on the global routes, with 14 ps to spare at every corner
    * - SRAM
      - 218 ps clock to output in the typical view, 50 ps setup and hold at every corner
 
-The nets between tree cells route on M4 to M7 under a non-default rule of twice the default spacing at the default width, which every clock net that reaches no register, clock gate or SRAM clock pin carries; the double spacing lowers their capacitance per micron by about a quarter (0.131 against 0.178 fF/um on M4 and M5 in run R8). They share those layers with the signals. Two plans that gave the tree layers of its own failed: with the tree on M6 and M7 and signals given M2 to M5 (run R9), the global router, which has no layer range per net, still put 39,700 um of signal guides on M6, and detailed route did not converge beside the decision macros' macro grids; with signals on M2 to M7 sharing M6 and M7 with a tree held to them (run R10), the first global route fought overflow for 130 extra iterations and took the rule off tree nets one by one. Since the tree shares its layers, the wire model gives every layer the signal nets' values, and the estimate reads the tree's capacitance high. The width is not raised, because the extraction rules have one width per layer. The leaf nets, from the last buffer or clock gate to the clock pins, route with the signals, mostly on M2 and M3, under the default rule. Each reaches at most 12 registers within 30 um from pins on M1, a spacing rule there would take tracks in the densest rows, and their capacitance per micron is within 2% of the signal nets' own, so they need no wire model of their own.
+The nets between tree cells route on M4 to M7 under a non-default rule of twice the default spacing at the default width, which every clock net that reaches no register, clock gate or SRAM clock pin carries; the double spacing lowers their capacitance per micron by about a quarter (0.131 against 0.178 fF/um on M4 and M5 in run R8). They share those layers with the signals. Two plans that gave the tree layers of its own failed: with the tree on M6 and M7 and signals given M2 to M5 (run R9), the global router, which has no layer range per net, still put 39,700 um of signal guides on M6, and detailed route did not converge beside the decision macros' macro grids; with signals on M2 to M7 sharing M6 and M7 with a tree held to them (run R10), the first global route fought overflow for 186 extra iterations in 27 minutes without ending and took the rule off 14 tree nets one by one. Since the tree shares its layers, the wire model gives every layer the signal nets' values, and the estimate reads the tree's capacitance high. The width is not raised, because the extraction rules have one width per layer. The leaf nets, from the last buffer or clock gate to the clock pins, route with the signals, mostly on M2 and M3, under the default rule. Each reaches at most 12 registers within 30 um from pins on M1, a spacing rule there would take tracks in the densest rows, and their capacitance per micron is within 2% of the signal nets' own, so they need no wire model of their own.
 
 The wire model that placement, the tree and global route estimate with is fitted to the extraction of a routed layout, layer by layer, by ``scripts/wire_rc.py``, which writes ``flow/wire_rc.tcl`` and names the run it was fitted on there. The global router's wire is longer than the detailed router's, about 5% in resistance and 8% in capacitance on the signal nets of run R8, and the layer values are divided by those ratios.
 

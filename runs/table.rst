@@ -193,6 +193,28 @@ Placed timing is at SS with ideal clocks, 5% derates and 30 ps of setup uncertai
      - not finished
      - 41,673
      - R9_estimate
+   * - R10
+     - a033aa2, flow 9014ba4 (tree and global route 3bc60b6)
+     - tree stage failed once (balancing did not settle in eight passes), passed with 3bc60b6; first global route stopped after 186 extra iterations against overflow
+     - 94,597 after the tree
+     - 11.0 (tree)
+     - 0.0
+     - -57.4 ps at FF (tree, before any hold repair)
+     - not ended
+     - not run
+     - 41,673
+     - R10_layer_plan
+   * - R11
+     - a033aa2, flow 3bc60b6
+     - ``make signoff`` on an empty build folder, stopped in the first global route, as R10
+     - not recorded
+     - not recorded
+     - not recorded
+     - not recorded
+     - not ended
+     - not run
+     - 41,673
+     - R10_layer_plan
    * - C1, C2, C3, C4
      - a033aa2, flow 3cb81bb, 06a07ec, a8110ef and 3689c5c
      - CI placement, neither timing-driven nor routability-driven (``make ci``; C4 at six threads a job, 19 min 54 s)
