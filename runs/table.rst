@@ -215,6 +215,18 @@ Placed timing is at SS with ideal clocks, 5% derates and 30 ps of setup uncertai
      - not run
      - 41,673
      - R10_layer_plan
+   * - R12
+     - a033aa2, flow e05bfa0
+     - ``make signoff`` from a fresh clone on an empty build folder, to GDS, views and sign-off
+     - 100,341 on the final layout (5,518 hold cells, all at global route)
+     - 15.0 (sign-off)
+     - 0.0
+     - +10.7 ps (sign-off, worst corner)
+     - none
+     - 0 router markers; SIGNOFF FAIL, 27 checks passed, ``electrical`` failed on 22 slew misses at FF; every own
+       check and failing case passes but ``estimate-correlation``
+     - 41,673
+     - R12_make_signoff
    * - C1, C2, C3, C4
      - a033aa2, flow 3cb81bb, 06a07ec, a8110ef and 3689c5c
      - CI placement, neither timing-driven nor routability-driven (``make ci``; C4 at six threads a job, 19 min 54 s)

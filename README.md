@@ -10,7 +10,7 @@ The routed and filled design of run R8 (release 1.1, RTL a033aa2), drawn by `scr
 
 Run R8 (record runs/R8_hold_margin.rst) built release 1.1 on an empty build folder. Its closing `make signoff`, from a fresh clone of commit 510b867 on that build, gave SIGNOFF PASS with 28 checks passed, and every project check and failing case passed beside it. The block keeps 10 ps of hold at every corner in both modes (+10.3 ps at FF, +19.2 at TT, +21.9 at SS) and 15 ps of setup at SS (+15.2 ps), and its views carry their derates and pin limits and are checked against the final layout. Run V2 (record runs/V2_release.rst) signed off release 1.1, commit 0053036, with `signoff run --release`: SIGNOFF PASS with 29 checks passed, `record` among them, and nothing open. Release 1.0 (runs R7 and V1) stays as it was signed off.
 
-Release 1.2 is being worked on this branch, and its flow is no longer release 1.1's: each release builds from its own commit in the table below. The wire model of placement, the tree and global route is fitted to the routed extraction (`scripts/wire_rc.py`, `flow/wire_rc.tcl`), the nets between tree cells route on M6 and M7 with a double-spacing rule, hold is repaired once at global route with 14 ps to spare, the scan chains are ordered by the hold skew of their hops, and a leakage recovery stage follows the ECO. Run R9 (record runs/R9_estimate.rst) took the hold buffers at global route to 5,185, with none at the tree, against R8's 4,855 and 8,762, and ended global route at +21.2 ps of setup at SS and +13.7 ps of hold at FF. Its detailed route did not converge and was stopped, and release 1.2 has no closing run.
+Release 1.2 is being worked on this branch, and its flow is no longer release 1.1's: each release builds from its own commit in the table below. The wire model of placement, the tree and global route is fitted to the routed extraction (`scripts/wire_rc.py`, `flow/wire_rc.tcl`), every net between tree cells has a double-spacing rule, hold is repaired once at global route with 14 ps to spare, the scan chains are ordered by the hold skew of their hops, and a leakage recovery stage follows the ECO. Run R12 (record runs/R12_make_signoff.rst), one `make signoff` from a fresh clone of e05bfa0 on an empty build folder, routed clean and met the hold, clock and leakage figures: 5,518 hold cells in all (R8: 13,617), 100,341 cells (R8: 108,984), hold +10.7 ps at FF and setup +15.0 ps at SS, skew at most 44.0 ps, SLVT 2.37%. Its sign-off gave SIGNOFF FAIL with 27 checks passed: `electrical` found 22 pins over the 320 ps slew limit at FF, on loads of nets with 49 to 90 loads whose far-load slew the fitted wire model reads low. The estimate also misses its correlation targets (10.44% at the 95th percentile against 2%, and a setup move of -39.3 ps against 5). Release 1.2 has no signed-off build, and both misses stand in signoff/pending.
 
 ## Releases
 
@@ -61,6 +61,12 @@ The requirements estimate about 50,000 placed cells. `LANES` = 3 is fixed by the
 
 ## Closed and open
 
+Met in run R12, for release 1.2, whose sign-off has not passed yet (record runs/R12_make_signoff.rst):
+
+- Hold cells. Hold is repaired once, at global route, with 14 ps to spare: 0 cells at the tree, 5,518 at global route and 0 in the ECO (R8: 4,855, 8,762 and 0), against the limit of 6,800 and the aim of 5,433. By the class of the endpoints served: 3,011 SRAM inputs, 1,404 scan SI, 1,374 functional D, 2 scan enable. Sign-off: hold +10.7 ps at FF, +20.2 at TT, +29.8 at SS in both modes, setup +15.0 ps at SS. Cells 100,341 (R8: 108,984), cell area 14,525 um2 (15,197), power 79.7 mW (81.2).
+- Clock routing plan. The nets between tree cells carry twice the default spacing on M4 to M7, and the leaf nets route as signals (block specification, section "Clocks, reset and test"). Skew on the final layout 44.0, 30.6 and 30.0 ps at SS, TT and FF; sign-off's clock-pin slew passes (58.0 ps at TT); mean arrival 388.1 ps at SS (R8: 407.3).
+- Leakage recovery. The recovery stage made 22,860 threshold swaps: SLVT 11.08% to 2.37%, LVT 21.11% to 11.06%; standard-cell leakage 0.160 to 0.056 mW at TT and 1.237 to 0.522 mW at SS; total power by the stage's report 106.5 to 102.6 mW at TT and 93.8 to 87.5 mW at SS; setup stayed +15.0 ps at SS and hold rose from +10.2 to +10.7 ps at FF.
+
 Closed in run R8:
 
 - Hold margin. Global route repairs hold with 20 ps to spare, set from R7's loss between the estimate and the routed extraction, and the ECO repairs hold to 10 ps and setup to 15 ps on the routed database by threshold swaps, then delay cells whose nets alone are routed again. Hold is +10.3 ps at FF (+3.0 ps in R7). The loss lies in the global-route estimate of the clock tree and data paths against the extraction, at SRAM inputs and scan inputs (record runs/R8_hold_margin.rst).
@@ -88,17 +94,18 @@ Closed in run R6:
 
 Open for release 1.2:
 
-- No closing `make signoff` from a clean checkout on an empty build folder has run with the flow of release 1.2, and no `signoff run --release`.
-- The estimate's clock arrivals against the extraction (at most 2% at the 95th percentile, `make estimate-correlation`), the move of setup and hold from global route to the routed extraction (at most 5 ps), the hold cells (at most 6,800), leakage and Vt shares after recovery, and skew and slew under the clock routing plan are measured on R8's layout or at R9's global route only. On R8's global routes the fitted values with the tree's capacitance gave 3.8% at SS.
-- The global router has no layer range per net and left 1,328 signal nets partly on M6 and M7 in R9, where the wire model gives the tree's lower capacitance. R9's detailed route did not converge (40 markers on M6 next to the decision macros after 44 passes) and was stopped, so R9 has no routed layout.
+- Slew. Run R12's sign-off fails `electrical` on 22 pins at FF and 16 at SS (worst 342.4 ps at FF against 320), all loads of three placement buffers with 49 to 90 loads and of one hold delay cell. On `_119615_/B2` the global-route estimate reads 197.7 ps at SS and the extraction 329.5: the fitted resistance (28.2 ohm/um on M2 against the platform's 46.2) reads the wire to the far loads low, under the 30% slew margin of global route's repair. Release 1.1, with the platform's values, had none. Row `nilgiri_itic:electrical:slew*` in signoff/pending.
+- Estimate correlation (`make estimate-correlation`). Clock arrival 10.44% off the extraction at SS and 8.99% at FF at the 95th percentile (limit 2%), nearly evenly late by 30 to 40 ps at SS; worst setup moved -39.3 ps from global route to the routed extraction (limit 5 ps); hold moved +1.4 ps (passes). Three plans were tried: the tree on the signal layers with the fitted values (R8's layout 10.6%, R12 10.44%); the tree on M6 and M7 alone with its own capacitance (run R9: detailed route did not converge; the same values on R8's global routes read 3.8%); signals sharing M6 and M7 with the tree (run R10: global route did not end). Rows `nilgiri_itic:estimate-correlation:clock` and `:setup` in signoff/pending.
+- Clock-pin slew at TT is 58.0 ps in R12, 2 ps under sign-off's 60 (R8: 42.4 ps).
+- No `signoff run --release` has run for release 1.2.
 
 Open:
 
 - The mutant survivors `lane_select`, `done_a_seen` and `gradient_on` stay in the sign-off mutant figures. Each is proved unable to change an output, `lane_select` and `done_a_seen` by `make formal` and `gradient_on` by `make formal-gradient`. For `done_a_seen` the equal pass-done pulses of the two tracks are proved and the sequencer's step is read from its RTL. The `gradient_on` proof assumes that `adapt` and `pass_num` hold through a pass, which the sequencer's RTL meets (verification plan, section "Mutant survivors").
-- The ECO's delay-cell repair with its incremental route did not run on the block's layout in R8, because threshold swaps left nothing under either margin. It ran on a small routed block only.
+- The ECO's delay-cell repair with its incremental route did not run on the block's layout in R8 or R12, because threshold swaps left nothing under either margin. It ran on a small routed block only.
 - Each view is exact for its own check, and its other check needs the wider derate in its comment. There is no TT view.
 - The views, abstract, SPEF and SDCs are checked by the project's checks, not by sign-off.
-- The leaf clock nets are routed as signals on M2 to M5 under the default rule, by choice (block specification, section "Clocks, reset and test"). The tree is balanced again on the global routes.
+- The leaf clock nets are routed as signals, mostly on M2 and M3, under the default rule, by choice (block specification, section "Clocks, reset and test"). The tree is balanced again on the global routes.
 - `duplicates` still pairs `floorplan.tcl` with `check_floorplan.tcl`, `common.tcl` with `place.tcl` and `clock.tcl` with `clock_skew.tcl`. The ECO's setup and hold swap loops are one procedure now.
 
 ## Sustained load
