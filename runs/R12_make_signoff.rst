@@ -2,7 +2,7 @@ R12: closing run of release 1.2
 ===============================
 
 Run R12 is one ``make signoff`` from a fresh clone of commit e05bfa0 on an empty build folder, at the Makefile's
-pinned thread counts (8 for every stage, 14 for detailed route and the ECO). It went from 03:26 to @END@ on one
+pinned thread counts (8 for every stage, 14 for detailed route and the ECO). It went from 03:26 to 07:14 (3 h 48 min) on one
 machine of 15 cores and 48 GB.
 
 Flow
