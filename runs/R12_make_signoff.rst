@@ -269,3 +269,10 @@ Reading
   sharing M6 and M7 with the tree (R10, whose global route did not end).
 - The release is held by the slew misses: 22 pins over 320 ps at FF, which release 1.1's more pessimistic wire model
   did not have.
+
+A trial after the run, from a scratch copy of ``flow/eco.tcl`` that is not committed: on R12's routed database, after
+the threshold swaps, ``repair_design -slew_margin 0 -cap_margin 0`` reported 10 slew violations (by net) and inserted 9
+buffers in 10 nets, with setup +15.0 and hold +10.2 ps on the old parasitics. The ECO's incremental route then rerouted
+18 nets; detailed route's first pass ended at 2,537 markers, and the trial was stopped unfinished after its second
+pass had run 13 minutes (12 threads, 40.8 GB), so it gave no routed result. Fixing the estimate's far-load slew at
+placement and global route, rather than in the ECO, is the other way open.
