@@ -95,7 +95,7 @@ Closed in run R6:
 Open for release 1.2:
 
 - Slew. Run R12's sign-off fails `electrical` on 22 pins at FF and 16 at SS (worst 342.4 ps at FF against 320), all loads of three placement buffers with 49 to 90 loads and of one hold delay cell. On `_119615_/B2` the global-route estimate reads 197.7 ps at SS and the extraction 329.5: the fitted resistance (28.2 ohm/um on M2 against the platform's 46.2) reads the wire to the far loads low, under the 30% slew margin of global route's repair. Release 1.1, with the platform's values, had none. Row `nilgiri_itic:electrical:slew*` in signoff/pending.
-- Estimate correlation (`make estimate-correlation`). Clock arrival 10.44% off the extraction at SS and 8.99% at FF at the 95th percentile (limit 2%), nearly evenly late by 30 to 40 ps at SS; worst setup moved -39.3 ps from global route to the routed extraction (limit 5 ps); hold moved +1.4 ps (passes). Three plans were tried: the tree on the signal layers with the fitted values (R8's layout 10.6%, R12 10.44%); the tree on M6 and M7 alone with its own capacitance (run R9: detailed route did not converge; the same values on R8's global routes read 3.8%); signals sharing M6 and M7 with the tree (run R10: global route did not end). Rows `nilgiri_itic:estimate-correlation:clock` and `:setup` in signoff/pending.
+- Estimate correlation (`make estimate-correlation`). Clock arrival 10.44% off the extraction at SS and 8.99% at FF at the 95th percentile (limit 2%), nearly evenly late by 30 to 40 ps at SS; worst setup moved -39.3 ps from global route to the routed extraction (limit 5 ps); hold moved +1.4 ps (passes). Three plans were tried: the tree on the signal layers with the fitted values (R8's layout 10.6%, R12 10.44%); the tree on M6 and M7 alone with its own capacitance (run R9: detailed route did not converge; the same values on R8's global routes read 3.8%); signals sharing M6 and M7 with the tree (run R10: global route did not end). Rows `project:estimate-correlation:clock` and `:setup` in signoff/pending (keyed `project:`, since signoff reads a row under the design's name as one of its own checks and stops with an error on any other).
 - Clock-pin slew at TT is 58.0 ps in R12, 2 ps under sign-off's 60 (R8: 42.4 ps).
 - No `signoff run --release` has run for release 1.2.
 
