@@ -23,7 +23,7 @@ source [file join [file dirname [info script]] wire_rc.tcl]
 # the layers of release 1.1. Two plans with layers of the tree's own failed: run R9 kept signals to M2 to M5 and the
 # tree on M6 and M7, but the router still put 39,700 um of signal guides on M6, and the detailed router did not
 # converge beside the decision macros' M5/M6 macro grids; run R10 let signals share M6 and M7 with the tree, and the
-# first global route fought overflow on them for 130 extra iterations, taking the rule off tree nets one by one. The
+# first global route fought overflow on them for 186 extra iterations, taking the rule off tree nets one by one. The
 # wire model gives every layer the signal nets' values, so the tree's nets, whose double spacing lowers their
 # capacitance by about a quarter, are estimated high. M8 and M9 carry the power grid only. The adjustment is the
 # platform's.
@@ -105,10 +105,13 @@ estimate_parasitics -global_routing
 write_clock_reports $out_dir {ss ff} ss
 
 # slew and capacitance repair
-# Extraction of the routed layout read slews up to 23% above the global-route estimate on the placement's
-# high-fanout buffers (0.39 ns against the 0.32 ns limit, 187 pins at SS on run R1's routed database), so slew is
-# repaired with 30% to spare, and capacitance with 20%.
-repair_design -slew_margin 30 -cap_margin 20 -verbose
+# With the fitted wire model, run R12's sign-off extraction read the load pins' slew up to 1.67 times this stage's
+# estimate (median 1.21, 99th percentile 1.56 over 55,000 pins above 150 ps at SS), highest on the loads of
+# placement buffers with 50 to 120 loads and of weak flip-flop and inverter outputs. It failed the 320 ps limit on 16
+# pins at SS and 22 at FF, where slews read 4% above SS. Slew is therefore repaired to 176 ps here (45% to spare,
+# 320 / (1.67 x 1.04) = 184 ps at the most), and capacitance with 20% to spare. On R12's global-route database
+# that margin buffered 763 nets with 1,461 buffers. Run R1, with the platform's wire model, had needed 30%.
+repair_design -slew_margin 45 -cap_margin 20 -verbose
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file $out_dir/reports/congestion_design.rpt
