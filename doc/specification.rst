@@ -194,7 +194,7 @@ In the ``shift`` mode ``scan_en`` is timed like every other port, from its 4,000
 
 The clock tree is built from the ``clk`` pin with BUFx12 buffers. The SRAM clock pins are taken off the clock net while the tree is built, because the tree builder would give them a tree of their own that arrives about 150 ps ahead of the registers. Each is then driven by a copy of the nearest leaf buffer that has only buffers between it and ``clk``, placed at the macro's clock pin, so that no SRAM is clocked through a clock gate. Subtrees whose pins all arrive early are then delayed at their input by chains of small buffers, until every register and SRAM clock pin lies within 40 ps of the latest at SS. Once the tree is balanced, each chain is stitched again in a new order. It keeps its flip-flops and its ports, and the flip-flops on one leaf clock net follow one another, so that few shift paths run between two leaves of the tree, where the skew and the derates of the tree call for hold buffers. The order of the leaves is chosen for short wire, and each hop between two leaves also costs about 10 um of wire for each hold buffer that its hold skew at FF is expected to need (one from 2 to 10 ps of skew, a second from 26 to 50 ps), where the hold skew is the capturing leaf's late arrival less the launching leaf's early one, less the credit of their common tree.
 
-On the global routes, slew is repaired to 176 ps, 45% under the 320 ps limit of the cells, because run R12's sign-off extraction read load-pin slews up to 1.67 times the global-route estimate of the fitted wire model, and 4% higher at FF than at SS; capacitance is repaired with 20% to spare. Hold is repaired once, on the global routes, with 14 ps to spare at every corner: the 10 ps that the block keeps against flat timing at the chip and 4 ps for the clock arrivals that the estimate still reads late against the extraction. The timing ECO on the routed layout finishes any endpoint left under 10 ps by threshold swaps and then delay cells.
+On the global routes, slew is repaired to 176 ps, 45% under the 320 ps limit of the cells, because run R12's sign-off extraction read load-pin slews up to 1.67 times the global-route estimate of the fitted wire model, and 4% higher at FF than at SS; capacitance is repaired with 20% to spare. Before the tree is balanced again on the global routes, a clock pin whose estimated slew exceeds 45 ps at SS gets a leaf buffer of its own, because the same extraction read clock-pin slews up to 1.33 times the estimate, against sign-off's 60 ps limit at TT. Hold is repaired once, on the global routes, with 14 ps to spare at every corner: the 10 ps that the block keeps against flat timing at the chip and 4 ps for the clock arrivals that the estimate still reads late against the extraction. The timing ECO on the routed layout finishes any endpoint left under 10 ps by threshold swaps and then delay cells.
 
 .. list-table:: Timing budgets
    :header-rows: 1

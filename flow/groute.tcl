@@ -50,10 +50,9 @@ estimate_parasitics -global_routing
 # clock balancing
 # The tree stage balances the clock on placement estimates that put every clock wire on M5. Global routing puts the
 # leaf nets on M2 and M3 with the signals, since the clock layers apply only to nets between tree cells, and on run R5
-# that took the skew from 40 ps to 87 ps at SS and one detoured leaf net to 80 ps of slew. Clock pins over 60 ps at
-# SS (about 45 ps at TT, where the limit is 60 ps) get a leaf buffer of their own, and the tree is then balanced
-# again on the global routes. insert_buffer legalizes through the detailed placer, which stops on a division by zero
-# until it has been run once in the session.
+# that took the skew from 40 ps to 87 ps at SS and one detoured leaf net to 80 ps of slew. Clock pins over 45 ps at
+# SS get a leaf buffer of their own, and the tree is then balanced again on the global routes. insert_buffer
+# legalizes through the detailed placer, which stops on a division by zero until it has been run once in the session.
 write_clock_reports $out_dir {ss ff} ss _tree
 global_route -start_incremental
 detailed_placement
@@ -65,7 +64,10 @@ foreach pin [all_registers -clock_pins] {
   if {[[[[sta::sta_to_db_pin $pin] getInst] getMaster] isBlock]} continue
   set vertex [lindex [$pin vertices] 0]
   set slew [tcl::mathfunc::max {*}[lmap edge {rise fall} {$vertex slew_scenes_string $edge $scene max 0 3}]]
-  if {$slew > 60} {
+  # Sign-off's limit is 60 ps at TT. On run R12's final layout the extraction read clock-pin slews up to 1.33 times
+  # the global-route estimate (63.7 ps at SS and 58.0 at TT on two pins estimated at 47.8), so the bound here is
+  # 60 / 1.33 = 45 ps at SS; at the earlier 60 ps no pin was buffered.
+  if {$slew > 45} {
     dict lappend loads [get_full_name [get_nets -of_objects $pin]] $pin
   }
 }
