@@ -17,15 +17,15 @@ nilgiri_itic,bench_single_cycle_gaps,814
 nilgiri_itic,bench_single_cycle_holds,20
 nilgiri_itic,bench_window_cycles,13709
 nilgiri_itic,bench_windows,3
-nilgiri_itic,cell_area_um2,15196.7
+nilgiri_itic,cell_area_um2,14730.9
 nilgiri_itic,core_area_um2,41673.1
 nilgiri_itic,die_area_um2,43492.7
 nilgiri_itic,excepted_endpoints,0
 nilgiri_itic,exceptions,1
-nilgiri_itic,hold_slack_ns,0.010273
+nilgiri_itic,hold_slack_ns,0.011427
 nilgiri_itic,period_ns,1
-nilgiri_itic,power_mw,81.2054
-nilgiri_itic,setup_slack_ns,0.015218
+nilgiri_itic,power_mw,79.7905
+nilgiri_itic,setup_slack_ns,0.015054
 nilgiri_itic,synth_cells,97739
 nilgiri_itic,timed_endpoints,76960
-nilgiri_itic,wire_length_um,622545
+nilgiri_itic,wire_length_um,620120

@@ -227,6 +227,30 @@ Placed timing is at SS with ideal clocks, 5% derates and 30 ps of setup uncertai
        check and failing case passes but ``estimate-correlation``
      - 41,673
      - R12_make_signoff
+   * - R13
+     - a033aa2, flow 51969be
+     - ``make signoff`` from a fresh clone on an empty build folder, to GDS, views and sign-off
+     - 101,370 on the final layout (5,029 hold cells, all at global route)
+     - 15.1 (sign-off)
+     - 0.0
+     - +11.4 ps (sign-off, worst corner)
+     - none
+     - 0 router markers; SIGNOFF FAIL, 27 checks passed, ``electrical`` failed only on R12's slew row in
+       signoff/pending, under which nothing failed; no slew miss; every own check and failing case passes but
+       ``estimate-correlation``
+     - 41,673
+     - R13_make_signoff
+   * - R14
+     - a033aa2, flow 48914a4 (51969be's stages)
+     - ``make signoff`` from a fresh clone on R13's build folder; no stage ran again
+     - 101,370
+     - 15.1 (sign-off)
+     - 0.0
+     - +11.4 ps (sign-off, worst corner)
+     - none
+     - 0 router markers; SIGNOFF PASS, 28 checks
+     - 41,673
+     - R13_make_signoff
    * - C1, C2, C3, C4
      - a033aa2, flow 3cb81bb, 06a07ec, a8110ef and 3689c5c
      - CI placement, neither timing-driven nor routability-driven (``make ci``; C4 at six threads a job, 19 min 54 s)
