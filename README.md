@@ -2,15 +2,15 @@
 
 Nilgiri-ITIC is the inter-track interference canceller and retry detector of a hard-drive controller SoC. It takes a window of 8,448 equalized 6-bit samples from each of two adjacent re-read tracks, detects each track with an 8-state Viterbi detector on a programmable 4-tap target, then three more times after cancelling the crosstalk estimated from the other track's decisions, with block-LMS adaptation of the 10-tap crosstalk responses, and returns the cancelled samples and a status beat to the soft detector. It is one flat level, `nilgiri_itic`, on ASAP7 at 1.0 GHz at the SS corner (0.63 V, 100 C), with three detector lanes per track and nine SRAM macros.
 
-![routed layout](runs/layout_routed.png)
+![routed layout](runs/layout_R13.png)
 
-The routed and filled design of run R8 (release 1.1, RTL a033aa2), drawn by `scripts/layout_png.py` from the finish stage's DEF. The sample memories stand in the north corners, the four decision memories on the centre line, and the tap memory at the south edge. The die is 254.880 x 170.640 um.
+The routed and filled design of run R13 (release 1.2, RTL a033aa2), drawn by `scripts/layout_png.py` from the finish stage's DEF. The sample memories stand in the north corners, the four decision memories on the centre line, and the tap memory at the south edge. The die is 254.880 x 170.640 um.
 
 ## Status
 
 Run R8 (record runs/R8_hold_margin.rst) built release 1.1 on an empty build folder. Its closing `make signoff`, from a fresh clone of commit 510b867 on that build, gave SIGNOFF PASS with 28 checks passed, and every project check and failing case passed beside it. The block keeps 10 ps of hold at every corner in both modes (+10.3 ps at FF, +19.2 at TT, +21.9 at SS) and 15 ps of setup at SS (+15.2 ps), and its views carry their derates and pin limits and are checked against the final layout. Run V2 (record runs/V2_release.rst) signed off release 1.1, commit 0053036, with `signoff run --release`: SIGNOFF PASS with 29 checks passed, `record` among them, and nothing open. Release 1.0 (runs R7 and V1) stays as it was signed off.
 
-Release 1.2 is being worked on this branch, and its flow is no longer release 1.1's: each release builds from its own commit in the table below. The wire model of placement, the tree and global route is fitted to the routed extraction (`scripts/wire_rc.py`, `flow/wire_rc.tcl`), every net between tree cells has a double-spacing rule, hold is repaired once at global route with 14 ps to spare, the scan chains are ordered by the hold skew of their hops, and a leakage recovery stage follows the ECO. Run R12 (record runs/R12_make_signoff.rst), one `make signoff` from a fresh clone of e05bfa0 on an empty build folder, routed clean and met the hold, clock and leakage figures: 5,518 hold cells in all (R8: 13,617), 100,341 cells (R8: 108,984), hold +10.7 ps at FF and setup +15.0 ps at SS, skew at most 44.0 ps, SLVT 2.37%. Its sign-off gave SIGNOFF FAIL with 27 checks passed: `electrical` found 22 pins over the 320 ps slew limit at FF, on loads of nets with 49 to 90 loads whose far-load slew the fitted wire model reads low. The estimate also misses its correlation targets (10.44% at the 95th percentile against 2%, and a setup move of -39.3 ps against 5). Release 1.2 has no signed-off build, and both misses stand in signoff/pending.
+Release 1.2 builds from its own commit in the table below, and its flow is no longer release 1.1's. The wire model of placement, the tree and global route is fitted to the routed extraction (`scripts/wire_rc.py`, `flow/wire_rc.tcl`), every net between tree cells has a double-spacing rule, global route repairs slew to 176 ps (45% under the limit, for the fitted model's low reading of long nets' far-load slew) and hold once with 14 ps to spare, the scan chains are ordered by the hold skew of their hops, and a leakage recovery stage follows the ECO. Run R13 (record runs/R13_make_signoff.rst), one `make signoff` from a fresh clone of 51969be on an empty build folder, routed clean with no slew miss: 5,029 hold cells in all (R8: 13,617), 101,370 cells (R8: 108,984), hold +11.4 ps at FF and setup +15.1 ps at SS, skew at most 48.3 ps, clock-pin slew 36.5 ps at TT, SLVT 1.15%. Its sign-off failed only on the slew row that run R12 had left in signoff/pending, under which nothing failed. Commit 48914a4 removed that row, and run R14, `make signoff` from a fresh clone of 48914a4 on R13's build (no stage ran again, since every stage's inputs were equal), gave SIGNOFF PASS with 28 checks passed. Every project check and failing case passed beside it except `estimate-correlation`, which misses its clock-arrival and setup-move targets and stands in signoff/pending with its three attempts. A `make signoff` of the release commit on an empty build folder did not run after R13; R14's stages are R13's, built from an empty folder by the same scripts.
 
 ## Releases
 
@@ -21,51 +21,52 @@ A release is named by its commit. The repository carries no tags where it is han
 | 1.0 | 98266f7 | run R7, one `make signoff` from a fresh clone of 6b5435f (record runs/R7_make_signoff.rst) | run V1, `signoff run --release` on R7's build (record runs/V1_release.rst) | SIGNOFF PASS, 29 checks passed, nothing open |
 | 1.1 | 0053036 | run R8, every stage on an empty build folder, then `make signoff` from a fresh clone of 510b867 (record runs/R8_hold_margin.rst) | run V2, `signoff run --release` on R8's build (record runs/V2_release.rst) | SIGNOFF PASS, 29 checks passed, nothing open |
 
-Between 6b5435f and 98266f7 only documents, run records and project checks changed, and no flow stage or sign-off input reads them. Release 1.1 reruns the routing stages of release 1.0 on the same RTL, floorplan and placement. Between 510b867 and 0053036 only runs/signoff.csv, run records, documents and a report script changed. `signoff/pending` has no row, so no target is open. The open items below are outside the targets.
+Between 6b5435f and 98266f7 only documents, run records and project checks changed, and no flow stage or sign-off input reads them. Release 1.1 reruns the routing stages of release 1.0 on the same RTL, floorplan and placement. Between 510b867 and 0053036 only runs/signoff.csv, run records, documents and a report script changed. Release 1.1's `signoff/pending` had no row, so no target was open in it. From 48914a4 on, `signoff/pending` holds only the two `project:` rows of the estimate correlation, which signoff does not judge.
 
 ## Targets
 
-Every figure is from run R8 (make signoff at commit 510b867, RTL a033aa2, record runs/R8_hold_margin.rst) unless the row names another run; the sign-off figures are in runs/signoff.csv. Release 1.0's figures are in runs/R7_make_signoff.rst.
+Every figure is release 1.2's, from run R13 (`make signoff` of 51969be on an empty build folder) and run R14 (`make signoff` of 48914a4 on R13's build), record runs/R13_make_signoff.rst, unless the row names another run; the sign-off figures are in runs/signoff.csv. Release 1.1's figures are in runs/R8_hold_margin.rst and release 1.0's in runs/R7_make_signoff.rst.
 
 | target | limit | measured | run, commit |
 |---|---|---|---|
-| full `signoff run` | SIGNOFF PASS | SIGNOFF PASS, 28 checks passed; the project's checks and their failing cases pass | R8, 510b867 |
-| window cycles (bench `workload`) | at most 14,100 | 13,709 | R8 sign-off `bench` |
-| die area (goal of the locked limits) | at most 43,493 um2 | 43,492.7 um2 (die 254.880 x 170.640 um, core 250.560 x 166.320 um) | R8 |
-| setup slack, sign-off, SS, TT and FF, both modes | at least 0; release 1.1 keeps 15 ps at SS | +15.2 ps at SS (`func`), +130.5 at TT, +187.3 at FF; `shift` +3,110.8 ps at SS | R8 |
-| hold slack, sign-off, SS, TT and FF, both modes | at least 0; release 1.1 keeps 10 ps | +10.3 ps at FF, +19.2 at TT, +21.9 at SS, the same in both modes, after 11 threshold swaps in the ECO (+1.4 ps before) | R8 |
-| `scan_en` in `shift`, sign-off | setup and hold at least 0 | setup +3,110.8 ps at SS (to an SE pin), hold within the mode's +10.3 ps | R8 |
-| clock skew over register and SRAM clock pins, final layout (`make clock-skew`, extracted) | at most 80 ps at SS, TT and FF | 54.3, 43.6 and 39.4 ps | R8 |
-| clock-pin slew at TT (sign-off `clocks`) | at most 60 ps | 42.4 ps at `u_track_b.g_merge[0].upper[50]/CLK`, no pin over 60 | R8 |
-| timing views against the port budgets and the flat timing (`make view-budgets`) | every port group meets its budget; no view reads more than 1 ps over the flat timing | pass at SS and FF; worst setup slack 33.6 ps (`rb_valid`, `rb_data` at SS), worst hold slack 18.2 ps (`scan_in` at FF); views at most 0.0 ps over the flat timing | R8 |
-| abstract, SPEF and hand-off SDCs against the final layout (`make abstract-lef`, `spef-nets`, `handoff-sdc`) | equal pins and shapes; every net annotated; slack within 1 ps | pass; 234 pins; 109,993 nets; every mode, corner and port group equal to 0.1 ps | R8 |
-| routed setup slack of `enable` and `taps` at SS (`make group-slack`, extracted) | positive | +45.9 ps and +702.0 ps | R8 |
-| setup and hold after global route | at least 0 | setup +16.5 ps at SS, hold +3.6 ps at FF | R8 |
-| placed setup slack at SS, all groups | at least -50 ps | +55.7 ps, TNS 0 (`enable` +139.3, `taps` +681.0) | R8 |
-| slew and capacitance (sign-off `electrical`) | within the limits | pass, 13 of 13 items | R8 |
-| global-route overflow | none | none | R8 |
-| detailed-route markers | none | 0, in 57 min on 14 threads (37.7 GB peak) | R8 |
-| lvs, drc, routing, IR drop, power | pass | pass; 622,545 um of wire, 1,108,677 vias; 81.2 mW (46.4 mW in the macros); IR drop 1.05% on VDD and 0.99% on VSS | R8 |
-| scan shift through the final netlist | 16 chains | 16 chains of 929 to 930 flops, 14,871 flops (`make scan-shift-final`) | R8 |
-| four-state reset check | no unknown control output | pass (`make xcheck`) | R8 |
-| SLVT share | at most 28% | 10.25% of 108,984 cells (`make vt-share`) | R8 |
-| cells | about 50,000 placed (requirements' estimate), 100,000 (locked limits) | 97,739 at synthesis, 108,984 on the final layout | R8 |
-| hold buffers | none set | 4,855 at the tree and 8,762 at global route, whose hold margin is 20 ps (R7: 4,855 and 578 at 10 ps) | R8 |
-| starting utilization | 54% | 54.18% | R8 |
-| outline | 3:2, north edge long | core 250.560 x 166.320 um (1.5065:1) | R8 |
-| bench, coverage, mutants | pass; 90% of lines and branches; 85% and 70% of mutants | pass; 99.8% of lines, 99.1% of branches; 28 of 30 and 19 of 20 mutants caught, one proved equivalent, 3 survivors, proved unable to change an output under the conditions that the verification plan states (`make formal`, `make formal-gradient`, at 0bce016) | R8 sign-off |
+| full `signoff run` | SIGNOFF PASS | SIGNOFF PASS, 28 checks passed; the project's checks and their failing cases pass, except `estimate-correlation` (open, in signoff/pending) | R14, 48914a4 (stages of R13, 51969be) |
+| window cycles (bench `workload`) | at most 14,100 | 13,709 | R14 sign-off `bench` |
+| die area (goal of the locked limits) | at most 43,493 um2 | 43,492.7 um2 (die 254.880 x 170.640 um, core 250.560 x 166.320 um) | R13 |
+| setup slack, sign-off, SS, TT and FF, both modes | at least 0; release 1.2 keeps 15 ps at SS | +15.1 ps at SS (`func`), +121.7 at TT, +165.2 at FF; `shift` +3,088.8 ps at SS | R14 |
+| hold slack, sign-off, SS, TT and FF, both modes | at least 0; release 1.2 keeps 10 ps | +11.4 ps at FF, +20.3 at TT, +34.9 at SS, the same in both modes, after 36 threshold swaps in the ECO (+5.6 ps before) and the leakage recovery | R14 |
+| `scan_en` in `shift`, sign-off | setup and hold at least 0 | setup +3,088.8 ps at SS (to an SE pin), hold within the mode's +11.4 ps | R14 |
+| clock skew over register and SRAM clock pins, final layout (`make clock-skew`, extracted) | at most 80 ps at SS, TT and FF | 48.3, 36.4 and 32.5 ps | R14 |
+| clock-pin slew at TT (sign-off `clocks`) | at most 60 ps | 36.5 ps at `u_track_b.g_buffer[2].data[8]/CLK`, no pin over 60 | R14 |
+| timing views against the port budgets and the flat timing (`make view-budgets`) | every port group meets its budget; no view reads more than 1 ps over the flat timing | pass at SS and FF | R14 |
+| abstract, SPEF and hand-off SDCs against the final layout (`make abstract-lef`, `spef-nets`, `handoff-sdc`) | equal pins and shapes; every net annotated; slack within 1 ps | pass; 234 pins; 102,379 nets; every mode, corner and port group equal to 0.1 ps | R14 |
+| routed setup slack of `enable` and `taps` at SS (`make group-slack`, extracted) | positive | +20.2 ps and +599.9 ps | R14 |
+| setup and hold after global route | at least 0 | setup +20.4 ps at SS, hold +3.4 ps at FF | R13 |
+| placed setup slack at SS, all groups | at least -50 ps | +35.6 ps, TNS 0 (`enable` +157.1, `taps` +599.4) | R13 |
+| slew and capacitance (sign-off `electrical`) | within the limits | pass, 13 of 13 items; worst slew 309.8 ps at SS, at a hold cell's output (`hold6707/Y`) | R14 |
+| global-route overflow | none | none (4 extra iterations) | R13 |
+| detailed-route markers | none | 0, in 1 h 03 min on 14 threads (36.8 GB peak) | R13 |
+| lvs, drc, routing, IR drop, power | pass | pass; 620,120 um of wire, 1,082,352 vias; 79.8 mW (46.4 mW in the macros); IR drop 1.05% on VDD and 0.99% on VSS | R14 |
+| scan shift through the final netlist | 16 chains | 16 chains of 929 to 930 flops, 14,871 flops (`make scan-shift-final`) | R14 |
+| four-state reset check | no unknown control output | pass (`make xcheck`) | R14 |
+| SLVT share | at most 28% | 1.15% of 101,370 cells after the leakage recovery, 11.08% before (`make vt-share`) | R14 |
+| cells | about 50,000 placed (requirements' estimate), 100,000 (locked limits) | 97,739 at synthesis, 101,370 on the final layout | R13 |
+| hold buffers | at most 6,800 (release 1.2), aiming at 5,433 | 0 at the tree and 5,029 at global route, whose hold margin is 14 ps, and none in the ECO (R8: 4,855 and 8,762) | R13 |
+| starting utilization | 54% | 54.18% | R13 |
+| outline | 3:2, north edge long | core 250.560 x 166.320 um (1.5065:1) | R13 |
+| bench, coverage, mutants | pass; 90% of lines and branches; 85% and 70% of mutants | pass; 99.8% of lines, 99.1% of branches; 28 of 30 and 19 of 20 mutants caught, one proved equivalent, 3 survivors, proved unable to change an output under the conditions that the verification plan states (`make formal`, `make formal-gradient`, at 0bce016) | R14 sign-off |
 | window cycles at `LANES` = 2 (project simulation) | none (2 lanes miss the target) | 19,341 | `make sim-lanes2`, a033aa2 |
 | `make ci` time | about 20 minutes | 8 min 27 s from a fresh clone of 37f72b6 on R8's machine (run C5); 19 min 54 s from a fresh clone on R7's (run C4) | C5, 37f72b6; C4, 3689c5c |
 
-The requirements estimate about 50,000 placed cells. `LANES` = 3 is fixed by the throughput target, and the netlist has 97,739 cells at synthesis; the block specification, section "Planned size", gives the breakdown by unit. Run R8's final layout has 108,984 cells, taps, fill and macros aside, after 13,617 hold buffers were inserted (R7: 100,800 cells and 5,433 hold buffers). The block is one flat level, so its sign-off timing is already flat, and no hierarchical timing applies.
+The requirements estimate about 50,000 placed cells. `LANES` = 3 is fixed by the throughput target, and the netlist has 97,739 cells at synthesis; the block specification, section "Planned size", gives the breakdown by unit. Run R13's final layout has 101,370 cells, taps, fill and macros aside, after 5,029 hold buffers were inserted (R8: 108,984 cells and 13,617 hold buffers; R7: 100,800 and 5,433). The block is one flat level, so its sign-off timing is already flat, and no hierarchical timing applies.
 
 ## Closed and open
 
-Met in run R12, for release 1.2, whose sign-off has not passed yet (record runs/R12_make_signoff.rst):
+Closed in runs R13 and R14, for release 1.2 (record runs/R13_make_signoff.rst; run R12's figures in runs/R12_make_signoff.rst):
 
-- Hold cells. Hold is repaired once, at global route, with 14 ps to spare: 0 cells at the tree, 5,518 at global route and 0 in the ECO (R8: 4,855, 8,762 and 0), against the limit of 6,800 and the aim of 5,433. By the class of the endpoints served: 3,011 SRAM inputs, 1,404 scan SI, 1,374 functional D, 2 scan enable. Sign-off: hold +10.7 ps at FF, +20.2 at TT, +29.8 at SS in both modes, setup +15.0 ps at SS. Cells 100,341 (R8: 108,984), cell area 14,525 um2 (15,197), power 79.7 mW (81.2).
-- Clock routing plan. The nets between tree cells carry twice the default spacing on M4 to M7, and the leaf nets route as signals (block specification, section "Clocks, reset and test"). Skew on the final layout 44.0, 30.6 and 30.0 ps at SS, TT and FF; sign-off's clock-pin slew passes (58.0 ps at TT); mean arrival 388.1 ps at SS (R8: 407.3).
-- Leakage recovery. The recovery stage made 22,860 threshold swaps: SLVT 11.08% to 2.37%, LVT 21.11% to 11.06%; standard-cell leakage 0.160 to 0.056 mW at TT and 1.237 to 0.522 mW at SS; total power by the stage's report 106.5 to 102.6 mW at TT and 93.8 to 87.5 mW at SS; setup stayed +15.0 ps at SS and hold rose from +10.2 to +10.7 ps at FF.
+- Hold cells. Hold is repaired once, at global route, with 14 ps to spare: 0 cells at the tree, 5,029 at global route and 0 in the ECO (R8: 4,855, 8,762 and 0), against the limit of 6,800 and under the aim of 5,433. By the class of the endpoints served: 2,869 SRAM inputs, 1,400 scan SI, 1,017 functional D, 3 scan enable. Sign-off: hold +11.4 ps at FF, +20.3 at TT, +34.9 at SS in both modes, setup +15.1 ps at SS. Cells 101,370 (R8: 108,984), cell area 14,731 um2 (15,197), power 79.8 mW (81.2).
+- Clock routing plan. The nets between tree cells carry twice the default spacing on M4 to M7, and the leaf nets route as signals (block specification, section "Clocks, reset and test"); a clock pin over 45 ps of estimated slew at SS gets a leaf buffer of its own at global route. Skew on the final layout 48.3, 36.4 and 32.5 ps at SS, TT and FF; sign-off's clock-pin slew 36.5 ps at TT (R12: 58.0); mean arrival 385.6 ps at SS (R8: 407.3).
+- Leakage recovery. The recovery stage made 28,957 threshold swaps: SLVT 11.08% to 1.15%, LVT 21.75% to 6.95%; standard-cell leakage 0.162 to 0.038 mW at TT and 1.259 to 0.392 mW at SS; total power by the stage's report 107.1 to 103.0 mW at TT and 94.3 to 87.4 mW at SS; setup went from +16.2 to +15.1 ps at SS and hold from +10.0 to +11.4 ps at FF.
+- Slew. Run R12 failed `electrical` on 22 pins at FF, loads of long nets whose far-load slew the fitted wire model read up to 1.67 times low. Global route now repairs slew to 176 ps: R13 has no slew or capacitance miss at any corner, and the ECO's threshold swaps mended five hold cells' outputs that detailed route had left over the limit.
 
 Closed in run R8:
 
@@ -94,15 +95,13 @@ Closed in run R6:
 
 Open for release 1.2:
 
-- Slew. Run R12's sign-off fails `electrical` on 22 pins at FF and 16 at SS (worst 342.4 ps at FF against 320), all loads of three placement buffers with 49 to 90 loads and of one hold delay cell. On `_119615_/B2` the global-route estimate reads 197.7 ps at SS and the extraction 329.5: the fitted resistance (28.2 ohm/um on M2 against the platform's 46.2) reads the wire to the far loads low, under the 30% slew margin of global route's repair. Release 1.1, with the platform's values, had none. Row `nilgiri_itic:electrical:slew*` in signoff/pending.
-- Estimate correlation (`make estimate-correlation`). Clock arrival 10.44% off the extraction at SS and 8.99% at FF at the 95th percentile (limit 2%), nearly evenly late by 30 to 40 ps at SS; worst setup moved -39.3 ps from global route to the routed extraction (limit 5 ps); hold moved +1.4 ps (passes). Three plans were tried: the tree on the signal layers with the fitted values (R8's layout 10.6%, R12 10.44%); the tree on M6 and M7 alone with its own capacitance (run R9: detailed route did not converge; the same values on R8's global routes read 3.8%); signals sharing M6 and M7 with the tree (run R10: global route did not end). Rows `project:estimate-correlation:clock` and `:setup` in signoff/pending (keyed `project:`, since signoff reads a row under the design's name as one of its own checks and stops with an error on any other).
-- Clock-pin slew at TT is 58.0 ps in R12, 2 ps under sign-off's 60 (R8: 42.4 ps).
-- No `signoff run --release` has run for release 1.2.
+- Estimate correlation (`make estimate-correlation`), run R13: clock arrival 10.19% off the extraction at SS and 8.75% at FF at the 95th percentile (limit 2%), nearly evenly late by 30 to 40 ps at SS; worst setup moved -43.2 ps from global route to the routed extraction (limit 5 ps), and the ECO restored +16.2 ps by threshold swaps; hold moved +2.2 ps (passes). Three plans were tried: the tree on the signal layers with the fitted values (R8's layout 10.6%, R12 10.44%, R13 10.19%); the tree on M6 and M7 alone with its own capacitance (run R9: detailed route did not converge; the same values on R8's global routes read 3.8%); signals sharing M6 and M7 with the tree (run R10: global route did not end). Rows `project:estimate-correlation:clock` and `:setup` in signoff/pending (keyed `project:`, since signoff reads a row under the design's name as one of its own checks and stops with an error on any other).
+- The release's closing `make signoff` ran on R13's build, not on an empty folder at the release commit (see the status above).
 
 Open:
 
 - The mutant survivors `lane_select`, `done_a_seen` and `gradient_on` stay in the sign-off mutant figures. Each is proved unable to change an output, `lane_select` and `done_a_seen` by `make formal` and `gradient_on` by `make formal-gradient`. For `done_a_seen` the equal pass-done pulses of the two tracks are proved and the sequencer's step is read from its RTL. The `gradient_on` proof assumes that `adapt` and `pass_num` hold through a pass, which the sequencer's RTL meets (verification plan, section "Mutant survivors").
-- The ECO's delay-cell repair with its incremental route did not run on the block's layout in R8 or R12, because threshold swaps left nothing under either margin. It ran on a small routed block only.
+- The ECO's delay-cell repair with its incremental route did not run on the block's layout in R8, R12 or R13, because threshold swaps left nothing under either margin. It ran on a small routed block only.
 - Each view is exact for its own check, and its other check needs the wider derate in its comment. There is no TT view.
 - The views, abstract, SPEF and SDCs are checked by the project's checks, not by sign-off.
 - The leaf clock nets are routed as signals, mostly on M2 and M3, under the default rule, by choice (block specification, section "Clocks, reset and test"). The tree is balanced again on the global routes.
