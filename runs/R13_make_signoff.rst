@@ -140,7 +140,7 @@ Run R14: sign-off of R13's build at the release commit
 Commit 48914a4 removes the slew row from signoff/pending and writes R13's figures into the two estimate-correlation
 rows; no stage reads that file, and nothing else that a stage or sign-off reads changed from 51969be. Run R14 is
 ``make signoff`` from a fresh clone of 48914a4 on R13's build folder: the content stamps of every stage matched, so no
-stage ran again, and the sign-off and project checks ran in full (sign-off from 11:43 to 12:07, 24 min on 8 threads).
+stage ran again, and the sign-off and project checks ran in full (sign-off from 11:43 to 12:07, 24 min on 8 threads). Every project check and failing case passed (12 failing cases failed as they must) except ``estimate-correlation``, as in R13, so ``make`` ended with its exit status 2.
 
 Its sign-off ended:
 
@@ -159,7 +159,16 @@ session did not have after R13. The stages of R14's build are R13's, built from 
 Run V3: release run
 -------------------
 
-RUN_V3_RESULT
+Commit de1b635 adds R14's runs/signoff.csv and the run records to 48914a4, and nothing that a stage or sign-off
+reads besides that file. Run V3 is ``signoff run signoff/nilgiri_itic.toml --release -j 8`` from a fresh clone of
+de1b635 on R13's build, with its own output folder (12:09 to 12:31, 22 min). It ended:
+
+.. code-block:: text
+
+   PASS  record       32 of 32 items passed, 0 s
+   SIGNOFF PASS nilgiri_itic: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+Release 1.2 is commit de1b635.
 
 Estimate against extraction
 ---------------------------

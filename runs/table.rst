@@ -251,6 +251,17 @@ Placed timing is at SS with ideal clocks, 5% derates and 30 ps of setup uncertai
      - 0 router markers; SIGNOFF PASS, 28 checks
      - 41,673
      - R13_make_signoff
+   * - V3
+     - a033aa2, R13's build, release commit de1b635
+     - ``signoff run --release`` on R13's databases
+     - 101,370 on the final layout
+     - 15.1 (sign-off)
+     - 0.0
+     - +11.4 ps (sign-off, worst corner)
+     - none
+     - SIGNOFF PASS, 29 checks with ``record``; nothing open in sign-off
+     - 41,673
+     - R13_make_signoff
    * - C1, C2, C3, C4
      - a033aa2, flow 3cb81bb, 06a07ec, a8110ef and 3689c5c
      - CI placement, neither timing-driven nor routability-driven (``make ci``; C4 at six threads a job, 19 min 54 s)

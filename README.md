@@ -10,7 +10,7 @@ The routed and filled design of run R13 (release 1.2, RTL a033aa2), drawn by `sc
 
 Run R8 (record runs/R8_hold_margin.rst) built release 1.1 on an empty build folder. Its closing `make signoff`, from a fresh clone of commit 510b867 on that build, gave SIGNOFF PASS with 28 checks passed, and every project check and failing case passed beside it. The block keeps 10 ps of hold at every corner in both modes (+10.3 ps at FF, +19.2 at TT, +21.9 at SS) and 15 ps of setup at SS (+15.2 ps), and its views carry their derates and pin limits and are checked against the final layout. Run V2 (record runs/V2_release.rst) signed off release 1.1, commit 0053036, with `signoff run --release`: SIGNOFF PASS with 29 checks passed, `record` among them, and nothing open. Release 1.0 (runs R7 and V1) stays as it was signed off.
 
-Release 1.2 builds from its own commit in the table below, and its flow is no longer release 1.1's. The wire model of placement, the tree and global route is fitted to the routed extraction (`scripts/wire_rc.py`, `flow/wire_rc.tcl`), every net between tree cells has a double-spacing rule, global route repairs slew to 176 ps (45% under the limit, for the fitted model's low reading of long nets' far-load slew) and hold once with 14 ps to spare, the scan chains are ordered by the hold skew of their hops, and a leakage recovery stage follows the ECO. Run R13 (record runs/R13_make_signoff.rst), one `make signoff` from a fresh clone of 51969be on an empty build folder, routed clean with no slew miss: 5,029 hold cells in all (R8: 13,617), 101,370 cells (R8: 108,984), hold +11.4 ps at FF and setup +15.1 ps at SS, skew at most 48.3 ps, clock-pin slew 36.5 ps at TT, SLVT 1.15%. Its sign-off failed only on the slew row that run R12 had left in signoff/pending, under which nothing failed. Commit 48914a4 removed that row, and run R14, `make signoff` from a fresh clone of 48914a4 on R13's build (no stage ran again, since every stage's inputs were equal), gave SIGNOFF PASS with 28 checks passed. Every project check and failing case passed beside it except `estimate-correlation`, which misses its clock-arrival and setup-move targets and stands in signoff/pending with its three attempts. A `make signoff` of the release commit on an empty build folder did not run after R13; R14's stages are R13's, built from an empty folder by the same scripts.
+Release 1.2 builds from its own commit in the table below, and its flow is no longer release 1.1's. The wire model of placement, the tree and global route is fitted to the routed extraction (`scripts/wire_rc.py`, `flow/wire_rc.tcl`), every net between tree cells has a double-spacing rule, global route repairs slew to 176 ps (45% under the limit, for the fitted model's low reading of long nets' far-load slew) and hold once with 14 ps to spare, the scan chains are ordered by the hold skew of their hops, and a leakage recovery stage follows the ECO. Run R13 (record runs/R13_make_signoff.rst), one `make signoff` from a fresh clone of 51969be on an empty build folder, routed clean with no slew miss: 5,029 hold cells in all (R8: 13,617), 101,370 cells (R8: 108,984), hold +11.4 ps at FF and setup +15.1 ps at SS, skew at most 48.3 ps, clock-pin slew 36.5 ps at TT, SLVT 1.15%. Its sign-off failed only on the slew row that run R12 had left in signoff/pending, under which nothing failed. Commit 48914a4 removed that row, and run R14, `make signoff` from a fresh clone of 48914a4 on R13's build (no stage ran again, since every stage's inputs were equal), gave SIGNOFF PASS with 28 checks passed, and run V3 signed off release 1.2, commit de1b635, with `signoff run --release`: SIGNOFF PASS with 29 checks passed, `record` among them. Every project check and failing case passed beside it except `estimate-correlation`, which misses its clock-arrival and setup-move targets and stands in signoff/pending with its three attempts. A `make signoff` of the release commit on an empty build folder did not run after R13; R14's stages are R13's, built from an empty folder by the same scripts.
 
 ## Releases
 
@@ -20,8 +20,9 @@ A release is named by its commit. The repository carries no tags where it is han
 |---|---|---|---|---|
 | 1.0 | 98266f7 | run R7, one `make signoff` from a fresh clone of 6b5435f (record runs/R7_make_signoff.rst) | run V1, `signoff run --release` on R7's build (record runs/V1_release.rst) | SIGNOFF PASS, 29 checks passed, nothing open |
 | 1.1 | 0053036 | run R8, every stage on an empty build folder, then `make signoff` from a fresh clone of 510b867 (record runs/R8_hold_margin.rst) | run V2, `signoff run --release` on R8's build (record runs/V2_release.rst) | SIGNOFF PASS, 29 checks passed, nothing open |
+| 1.2 | de1b635 | run R13, one `make signoff` from a fresh clone of 51969be on an empty build folder, then run R14, `make signoff` from a fresh clone of 48914a4 on that build with no stage run again (record runs/R13_make_signoff.rst) | run V3, `signoff run --release` on R13's build (record runs/R13_make_signoff.rst) | SIGNOFF PASS, 29 checks passed, nothing open in sign-off; the project's estimate-correlation check is open (signoff/pending, `project:` rows) |
 
-Between 6b5435f and 98266f7 only documents, run records and project checks changed, and no flow stage or sign-off input reads them. Release 1.1 reruns the routing stages of release 1.0 on the same RTL, floorplan and placement. Between 510b867 and 0053036 only runs/signoff.csv, run records, documents and a report script changed. Release 1.1's `signoff/pending` had no row, so no target was open in it. From 48914a4 on, `signoff/pending` holds only the two `project:` rows of the estimate correlation, which signoff does not judge.
+Between 6b5435f and 98266f7 only documents, run records and project checks changed, and no flow stage or sign-off input reads them. Release 1.1 reruns the routing stages of release 1.0 on the same RTL, floorplan and placement. Between 510b867 and 0053036 only runs/signoff.csv, run records, documents and a report script changed. Between 51969be and 48914a4 only signoff/pending changed, and no stage reads it; between 48914a4 and de1b635 only runs/signoff.csv, run records and the run table. Release 1.1's `signoff/pending` had no row, so no target was open in it. From 48914a4 on, `signoff/pending` holds only the two `project:` rows of the estimate correlation, which signoff does not judge.
 
 ## Targets
 
@@ -96,7 +97,7 @@ Closed in run R6:
 Open for release 1.2:
 
 - Estimate correlation (`make estimate-correlation`), run R13: clock arrival 10.19% off the extraction at SS and 8.75% at FF at the 95th percentile (limit 2%), nearly evenly late by 30 to 40 ps at SS; worst setup moved -43.2 ps from global route to the routed extraction (limit 5 ps), and the ECO restored +16.2 ps by threshold swaps; hold moved +2.2 ps (passes). Three plans were tried: the tree on the signal layers with the fitted values (R8's layout 10.6%, R12 10.44%, R13 10.19%); the tree on M6 and M7 alone with its own capacitance (run R9: detailed route did not converge; the same values on R8's global routes read 3.8%); signals sharing M6 and M7 with the tree (run R10: global route did not end). Rows `project:estimate-correlation:clock` and `:setup` in signoff/pending (keyed `project:`, since signoff reads a row under the design's name as one of its own checks and stops with an error on any other).
-- The release's closing `make signoff` ran on R13's build, not on an empty folder at the release commit (see the status above).
+- The release's closing `make signoff` ran on R13's build, not on an empty folder at the release commit (see the status above). Run V3, `signoff run --release` on that build at de1b635, gave SIGNOFF PASS with 29 checks passed.
 
 Open:
 
