@@ -267,10 +267,30 @@ def reset(rng):
     packets = [tap_read(rng, first)]
     phases.append(Phase(packets, 0, cut_input=1, cut_output=2, length=1))
 
+    # cut two beats before the status beat of a saving window: the window has not finished, so its taps are
+    # never saved, and the read-back in the next phase shows the entry written before it
+    third = entry_index(1, 7)
+    packets = [config(rng, 1, 1, 1),
+               tap_write(rng, third, SOFT.entry(0.3)),
+               window(rng, third, 1, SOFT.window(rng))]
+    phases.append(Phase(packets, 2, cut_input=loaded, cut_output=model.SAMPLE_BEATS - 1, length=2))
+
+    # cut inside a tap-read response that waits behind a window's output, with a tap write of the same entry
+    # queued behind it: the tap write may not start before the response has left, so the reset loses it, and
+    # the read-back in the last phase shows the entry written before it
+    fourth = entry_index(1, 4)
+    packets = [tap_read(rng, third),
+               tap_write(rng, fourth, NARROW.entry(0.8)),
+               window(rng, fourth, 0, NARROW.window(rng)),
+               tap_read(rng, fourth),
+               tap_write(rng, fourth, random_bits(rng, 256))]
+    phases.append(Phase(packets, 3, cut_input=1, cut_output=3, length=2))
+
     # counts and registers restart, so this window neither adapts nor saves, and the tap memory
     # holds what was written before the resets
     packets = [[random_bits(rng, 96)],
                tap_read(rng, second),
+               tap_read(rng, fourth),
                window(rng, first, 1, SOFT.window(rng)),
                tap_read(rng, first)]
     phases.append(Phase(packets))

@@ -16,6 +16,7 @@ module itic_seq (
   output reg  [95:0]  ob_data,
   input  wire [3:0]   out_count,
   input  wire         out_pending,
+  input  wire         out_valid,
 
   output reg          load_active,
   output reg          load_flush,
@@ -66,6 +67,8 @@ module itic_seq (
   localparam S_TRD_READ = 5'd13;
   localparam S_TRD_CAPTURE = 5'd14;
   localparam S_TRD_OUT = 5'd15;
+  localparam S_UL_DRAIN = 5'd16;
+  localparam S_TRD_DRAIN = 5'd17;
 
   localparam LAST_BEAT = 11'd1055;
 
@@ -100,6 +103,10 @@ module itic_seq (
   wire twr_pop = (state == S_TWR_DATA) & in_nonempty;
   wire last_load_pop = load_pop & (beat_count == LAST_BEAT);
   wire passes_done = (done_a_seen | pass_done_a) & (done_b_seen | pass_done_b);
+
+  // a packet finishes once its last output beat has transferred on sd_data: the staging register, the output
+  // buffer and the output register are empty; registered terms only, so sd_ready stays out of it
+  wire out_empty = ~out_pending & (out_count == 4'd0) & ~out_valid;
 
   assign in_pop = idle_pop | load_pop | twr_pop;
 
@@ -140,6 +147,9 @@ module itic_seq (
           state_next = S_UL_STATUS;
       S_UL_STATUS:
         if (en_q)
+          state_next = S_UL_DRAIN;
+      S_UL_DRAIN:
+        if (out_empty)
           state_next = S_SAVE;
       S_SAVE:
         state_next = S_IDLE;
@@ -154,6 +164,9 @@ module itic_seq (
         state_next = S_TRD_OUT;
       S_TRD_OUT:
         if (en_q & (beat_count == 11'd3))
+          state_next = S_TRD_DRAIN;
+      S_TRD_DRAIN:
+        if (out_empty)
           state_next = S_IDLE;
       default:
         state_next = S_IDLE;

@@ -85,6 +85,7 @@ module nilgiri_itic #(
     .ob_data     (ob_data),
     .out_count   (out_count),
     .out_pending (out_pending),
+    .out_valid   (sd_valid),
     .load_active (load_active),
     .load_flush  (load_flush),
     .load_busy   (load_busy),

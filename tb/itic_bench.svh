@@ -6,9 +6,9 @@
   localparam int PROGRESS_LIMIT = 40000;
   localparam int CYCLES_PER_WINDOW = 60000;
 
-  // A window at full rate takes four passes of S + 78 cycles and 2,133 cycles of load, unload, save and
+  // A window at full rate takes four passes of S + 78 cycles and 2,137 cycles of load, unload, save and
   // header, which do not depend on LANES.
-  localparam int WINDOW_CYCLES = 4 * (8448 / LANES + 78) + 2133;
+  localparam int WINDOW_CYCLES = 4 * (8448 / LANES + 78) + 2137;
 
   logic clk = 1'b0;
   logic rst_n = 1'b0;
