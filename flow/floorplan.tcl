@@ -33,12 +33,12 @@ foreach inst [$block getInsts] {
   }
 }
 
-# The width is a multiple of 0.432 um (sites and M5 tracks) and the height of 2.16 um (rows and M4 tracks), so that
-# a macro flush with any core edge has its pins on the M4 tracks. The die adds a margin of 2.16 um for the pins.
-set utilization 0.54
-set core_area [expr {($cell_area + $macro_area) / $utilization}]
-set width [ord::dbu_to_microns [expr {round(sqrt(1.5 * $core_area) / 0.432) * [ord::microns_to_dbu 0.432]}]]
-set height [ord::dbu_to_microns [expr {round($width / 1.5 / 2.16) * [ord::microns_to_dbu 2.16]}]]
+# The core is the outline frozen with the RTL of a033aa2, whose netlist and the nine macros filled it to 54%
+# (block specification, section "RTL freeze"). The width is a multiple of 0.432 um (sites and M5 tracks) and the
+# height of 2.16 um (rows and M4 tracks), so that a macro flush with any core edge has its pins on the M4 tracks. The
+# die adds a margin of 2.16 um for the pins.
+set width 250.560
+set height 166.320
 set margin 2.16
 if {$height <= 84 + 2.16 + 2 * 14} {
   fail "core height $height um leaves under 14 um beside the decision macros"
