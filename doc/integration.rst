@@ -230,7 +230,7 @@ The views have no arc for ``scan_en``, because the functional constraints hold i
 Reset and ``sd_abort``
 ----------------------
 
-``rst_n`` is a synchronous, active-low input and is timed like a data input, so the chip must deliver it synchronous to ``clk``. The cycle-exact behaviour of ``rb_ready``, ``sd_valid`` and ``sd_abort`` around a reset is defined in the interface specification, section "Reset". In short, no beat transfers on either stream while the reset passes through the block, ``sd_abort`` is high at each edge at which ``rst_n`` was sampled low, and the first output beat after a reset is a header.
+``rst_n`` is a synchronous, active-low input and is timed like a data input, so the chip must deliver it synchronous to ``clk``. ``rst_n`` must be low from power-up for at least one edge with the clock running. Until the first edge at which it is sampled low, every output is undefined. The cycle-exact behaviour of ``rb_ready``, ``sd_valid`` and ``sd_abort`` around a reset is defined in the interface specification, section "Reset". In short, no beat transfers on either stream while the reset passes through the block, ``sd_abort`` is high at each edge at which ``rst_n`` was sampled low, and the first output beat after a reset is a header.
 
 The soft detector must return its frame parser to idle at every rising edge at which it samples ``sd_abort`` high. Because any 96-bit value is a legal output beat, it cannot find a header by content, and a frame cut by a reset is not completed. The tap memory keeps its contents through a reset and is unknown after power-up, so the chip's software must write an entry before a window or a tap read uses it.
 

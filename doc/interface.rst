@@ -155,7 +155,7 @@ Tap-memory data beats carry a 256-bit entry with bits 95:0 of the entry in the f
 Packet decoder
 --------------
 
-The block handles one packet at a time, in the order received. While it is idle, every beat that it takes is treated as a header. A header with the right sync word and check and an opcode of 1 to 4 starts its packet. Every other beat is dropped and counted in the dropped-beat count (16 bits, held at FFFF, cleared only by reset). The next header is taken only after the previous packet has finished, which includes its last output beat and, for a window, the tap save. Until then ``rb_ready`` stays low once the input buffer is full, so the retry buffer is held off rather than dropped.
+The block handles one packet at a time, in the order received. While it is idle, every beat that it takes is treated as a header. A header with the right sync word and check and an opcode of 1 to 4 starts its packet. Every other beat is dropped and counted in the dropped-beat count (16 bits, held at FFFF, cleared only by reset). A packet has finished once its last output beat has transferred on ``sd_data`` and, for a saving window, its taps are written. The next header is taken only after the previous packet has finished. Until then ``rb_ready`` stays low once the input buffer is full, so the retry buffer is held off rather than dropped.
 
 Because every packet finishes before the next one starts, no two requests ever meet on one tap-memory entry or register. A tap read that follows a tap write or a saving window of the same entry returns the data just written.
 
@@ -203,7 +203,7 @@ The tap memory holds 64 entries, indexed by {head, zone}. Its contents survive a
 Window operation
 ----------------
 
-A window header selects the entry {head, zone}. The block takes the 1,056 sample beats, detects both tracks in four passes, and then sends the output header, the 1,056 beats of cancelled samples from pass 4 and the status beat. When the save flag of the header and the save enable are both set, the adapted crosstalk taps of both tracks and the target taps as read are then written to the same entry, with the spare bits zero.
+A window header selects the entry {head, zone}. The block takes the 1,056 sample beats, detects both tracks in four passes, and then sends the output header, the 1,056 beats of cancelled samples from pass 4 and the status beat. When the save flag of the header and the save enable are both set, the adapted crosstalk taps of both tracks and the target taps as read are then written to the same entry, with the spare bits zero, at the second edge after the status beat transfers.
 
 .. list-table:: Status beat
    :header-rows: 1
@@ -295,7 +295,9 @@ The output sample beats carry z(n) of pass 4 for every sample n of the window, i
 Reset
 -----
 
-``rst_n`` is sampled at the rising edge of ``clk``. A reset of this block clears all control state, the configuration registers and both stream buffers. A packet in progress is lost, and the block returns to idle, expecting a header. The tap memory keeps its contents.
+``rst_n`` is sampled at the rising edge of ``clk``. A reset of this block clears all control state, the configuration registers and both stream buffers. A packet in progress is lost, and the block returns to idle, expecting a header. The tap memory keeps its contents. A tap write is in progress until its entry is written, which is at the third edge after its last data beat transfers when its header finds the block idle with an empty input buffer. A reset first sampled low before that edge loses it. A saving window is in progress until its taps are written, at the second edge after its status beat transfers, and a reset first sampled low before that edge leaves the entry as it was.
+
+``rst_n`` must be low from power-up for at least one edge with the clock running. Until the first edge at which it is sampled low, every output is undefined.
 
 .. list-table:: Port behaviour around a reset
    :header-rows: 1
@@ -317,7 +319,7 @@ Because any 96-bit value is a legal output beat, the soft detector cannot find a
 Scan
 ----
 
-In scan shift (``scan_en`` high) the 16 chains shift one bit per clock from ``scan_in[i]`` to ``scan_out[i]``. Every clock gate passes the clock while ``scan_en`` is high. The chains are stitched after placement, so they exist only in the placed netlist. The flip-flops of the chains store the inverse of their data, which the shift pattern must allow for.
+In scan shift (``scan_en`` high) the 16 chains shift one bit per clock from ``scan_in[i]`` to ``scan_out[i]``. Every clock gate passes the clock while ``scan_en`` is high. The chains are stitched after placement, so they exist only in the placed netlist. The flip-flops of the chains store the inverse of their data, which the shift pattern must allow for. Scan shift leaves the tap memory unknown, as after power-up.
 
 ``scan_en`` is timed only in scan shift, at the 10 ns shift period. It may start to change at the mean clock arrival at the registers and must be stable 4,000 ps after it. It is distributed to 15,010 loads (14,871 flip-flop SE pins and 139 clock-gate test enables), and in run R5 it settles well within one shift cycle but not within one functional cycle, so it must not be switched for an at-speed launch from shift.
 

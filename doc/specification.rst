@@ -110,8 +110,8 @@ Window phases
      - 1,064
      - the word reader primes the unload gearbox, then the header, the 1,056 beats of cancelled samples and the status beat go out
    * - save
-     - 1
-     - the adapted taps are written to the window's entry when the save flag and the save enable are set
+     - 5
+     - the sequencer waits until the staging register, the output buffer and the output register are empty, 4 cycles at full rate, and the adapted taps are then written to the window's entry, at the second edge after the status beat transfers, when the save flag and the save enable are set
 
 Lane schedule
 -------------
@@ -184,9 +184,9 @@ The skid buffers are eight beats deep. A beat for the output is staged in a regi
 Clocks, reset and test
 ----------------------
 
-There is one clock, ``clk``, and no divided or generated clock. ``rst_n`` is registered once in ``u_seq`` (the first reset register), and every unit registers its own copy, from which it clears its control state synchronously. Wide datapath registers have no reset. ``rb_ready`` and ``sd_valid`` are cleared by ``rst_n`` itself, by the first reset register and by the packer's copy, so that neither is high in any cycle in which a unit is in reset or has not yet cleared. ``sd_abort`` is a registered copy of the inverted ``rst_n`` next to the east pins.
+There is one clock, ``clk``, and no divided or generated clock. ``rst_n`` is registered once in ``u_seq`` (the first reset register), and every unit registers its own copy, from which it clears its control state synchronously. Wide datapath registers have no reset. ``rb_ready`` and ``sd_valid`` are cleared by ``rst_n`` itself, by the first reset register and by the packer's copy, so that, after the first reset, neither is high in any cycle in which a unit is in reset or has not yet cleared. ``sd_abort`` is a registered copy of the inverted ``rst_n`` next to the east pins.
 
-Tap-memory writes are held off while the first reset register or the sequencer's copy is set, so a reset never lets a tap write through from a packet that it cuts. The SRAM contents survive a reset.
+Tap-memory writes are held off while the first reset register or the sequencer's copy is set, so a reset never lets a tap write through from a packet that it cuts. The SRAM contents survive a reset. A window or a tap read returns the sequencer to idle, and a window saves its taps, only once the packer's staging register, output buffer and output register are empty, which the sequencer reads from registered terms, so that ``sd_ready`` stays out of the enable. A tap write queued behind a response that ``sd_ready`` holds therefore waits in the input buffer, and a reset loses it.
 
 Scan is full. After global placement every flip-flop is replaced by its scan twin and stitched into one of 16 chains by location, from ``scan_in[i]`` to ``scan_out[i]``, and ``scan_en`` drives every clock gate's test enable, so that every chain shifts in scan mode. ASAP7's scan flip-flops have only an inverted output and no asynchronous reset, so the chains invert between stages, and the design has no asynchronous reset to bypass.
 
@@ -287,7 +287,7 @@ Sizes and margins
    * - skid buffers
      - 8 beats, for the two beats in flight behind ``rb_ready`` and the one-cycle lag of the enable
    * - window at full rate
-     - load about 1,066, four passes of 2,894, unload 1,064, save and the next header a few cycles, 13,709 cycles in the bench against the 14,100 of the target
+     - load about 1,066, four passes of 2,894, unload 1,064, save 5 and the next header 2, 13,713 cycles in the bench against the 14,100 of the target
    * - outline
      - 97,739 cells at synthesis of the frozen RTL (13,905 um2) and the nine macros (8,674 um2) at 54% give a core of 250.560 x 166.320 um (41,673 um2, 1.507:1), 54.18% utilized. The core is 80 um taller than the 86.16 um decision-macro stack, which leaves about 40 um above and below it. With the 2.16 um margin to the die on each side, the die is 254.880 x 170.640 um, 43,493 um2.
 
@@ -472,6 +472,6 @@ The second branch-metric stage holds the 16 squarers of 7-bit magnitudes, one fo
 RTL freeze
 ----------
 
-The RTL is frozen at commit a033aa2, the last commit that changes ``rtl/``. The outline, the floorplan and every layout figure are derived from that netlist. A later change to ``rtl/`` needs a new synthesis and a new outline from the same 54% rule.
+The outline is frozen with the RTL of commit a033aa2: its netlist and the nine macros at 54% gave the core of 250.560 x 166.320 um, and the floorplan keeps that core. The RTL of commit c775e8f, which makes a packet finish only once its last output beat has transferred, is synthesised again and placed inside the frozen outline. Sized anew by the 54% rule, its core would be 250.992 um wide and its die 43,566 um2, over the 43,493 um2 that the targets allow.
 
 The block is one flat level with no hardened block inside it, so its sign-off timing is already flat and there is no hierarchy to time flat.

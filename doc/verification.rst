@@ -149,9 +149,9 @@ The driver offers the input beats in order. A beat stays on ``rb_data`` with ``r
    * - completeness
      - at the end every expected beat has been received and every input beat taken, and 400 idle cycles bring no further beat
    * - window length
-     - in ``workload``, exactly 4 (S + 78) + 2,133 cycles between the third and fourth window-header transfers, which is 13,709 at ``LANES`` = 3 and 19,341 at ``LANES`` = 2
+     - in ``workload``, exactly 4 (S + 78) + 2,137 cycles between the third and fourth window-header transfers, which is 13,713 at ``LANES`` = 3 and 19,345 at ``LANES`` = 2
    * - window length after idle
-     - in ``idle``, fewer than 4 (S + 78) + 2,133 cycles between the header transfers of a window that follows an idle period and the window directly behind it, and at least one such pair in the run
+     - in ``idle``, fewer than 4 (S + 78) + 2,137 cycles between the header transfers of a window that follows an idle period and the window directly behind it, and at least one such pair in the run
    * - tap write cut by a reset
      - the read-back after it shows the old entry or the written one. Over the phases of a run, whose reset delays grow, it never shows the old entry after a shorter delay has shown the written one, and both outcomes occur
    * - lost or repeated sample beat
@@ -161,7 +161,7 @@ The driver offers the input beats in order. A beat stays on ``rb_data`` with ``r
    * - idle memory
      - no access to a sample or decision macro while no window is in flight, and in ``idle`` at least one idle stretch longer than 8,192 cycles
 
-The pass is not visible at the ports, so its length is checked through the window. The block specification gives a pass length of S + 78 cycles and a window of 13,709 cycles at full rate at ``LANES`` = 3. Of these, 2,133 cycles are load, unload, save and the next header, which do not depend on ``LANES``. A pass that is one cycle longer makes the window 4 cycles longer.
+The pass is not visible at the ports, so its length is checked through the window. The block specification gives a pass length of S + 78 cycles and a window of 13,713 cycles at full rate at ``LANES`` = 3. Of these, 2,137 cycles are load, unload, save and the next header, which do not depend on ``LANES``. A pass that is one cycle longer makes the window 4 cycles longer.
 
 The idle memory check is the one check that looks past the ports. It tests the idle rule of the block specification (section Memories while idle). The project's models of ``fakeram_256x128`` and ``fakeram7_256x34`` count every cycle with ``ce_in`` high in the package ``itic_access_pkg``, which the bench reads at each falling edge. An idle stretch starts at the transfer of the status beat that leaves no window in flight, or at edge Z+4 of a reset, and ends at the transfer of the next window header or at the next reset. Any access counted inside a stretch fails the run. A run whose windows leave both counts at zero fails too, since the models in use then count nothing. Sign-off takes the same models for both macros, so its bench, gate-level and mutant runs make the same check.
 
@@ -186,8 +186,8 @@ Runs
      - Random input gaps (55% none, 25% one cycle, up to 400 cycles) and output stalls (single cycles, short bursts, and up to 800 cycles), with random data on ``rb_data`` between beats. Configuration, tap writes and reads, a saving window on entry {1, 4} followed back to back by a second window on the same entry that starts from the saved taps, a window on entry {6, 2} with another channel and step, a saving window read back, a save flag without save enable, bad beats, and a rewrite of an entry read back.
      - No sample lost or repeated across all packet kinds, output hold under single-cycle and long stalls (R2), all four passes under stalls (R1), and the sustained-load figures below.
    * - ``+test=reset``
-     - Full-rate input, ``sd_ready`` high in 7 of 8 cycles and held low from the reset trigger on, so a beat waits on ``sd_ready`` when an output frame is cut. Five resets of 1 to 5 cycles: during the load of a window (after 500 sample beats), during detection (2,000 cycles after the last sample beat, with a tap write queued behind the window), during the unload of a saving window (after 300 sample beats), inside a tap write (after one data beat) and inside a tap-read response (after two beats). The input offered during each reset is the first beat of the next phase.
-     - The reset rules of ``rb_ready``, ``sd_valid`` and ``sd_abort`` with a beat offered in every cycle of the reset and a transfer at edge Z+4 (R6), the receiver returning to idle on ``sd_abort`` only (N2), bad beats after a reset dropped (R3). Read-backs show that no cut packet or lost tap write reached the tap memory and that the cut saving window saved nothing. The last window, after a reset and with no configuration, shows the window count and dropped-beat count restarted and adaptation and save enable at their reset values.
+     - Full-rate input, ``sd_ready`` high in 7 of 8 cycles and held low from the reset trigger on, so a beat waits on ``sd_ready`` when an output frame is cut. Seven resets of 1 to 5 cycles: during the load of a window (after 500 sample beats), during detection (2,000 cycles after the last sample beat, with a tap write queued behind the window), during the unload of a saving window (after 300 sample beats), inside a tap write (after one data beat), inside a tap-read response (after two beats), two beats before the status beat of a saving window on entry {1, 7} (at the edge of output beat 1,055, step exponent 1), and inside a tap-read response on entry {1, 4} that waits behind a window's output, with a tap write of the same entry queued behind it (after three beats). The input offered during each reset is the first beat of the next phase.
+     - The reset rules of ``rb_ready``, ``sd_valid`` and ``sd_abort`` with a beat offered in every cycle of the reset and a transfer at edge Z+4 (R6), the receiver returning to idle on ``sd_abort`` only (N2), bad beats after a reset dropped (R3). Read-backs show that no cut packet or lost tap write reached the tap memory, that the saving windows cut during unload and two beats before the status beat saved nothing, and that the tap write queued behind the cut response was lost. The last window, after a reset and with no configuration, shows the window count and dropped-beat count restarted and adaptation and save enable at their reset values.
    * - ``+test=config``
      - Full rate. Bad sync word, bad check and opcodes 0, 5, 9 and 15 before any packet, tap writes of all 64 entries (some data beats equal to valid headers, and random bits 95:64 in the third beat) and reads of all 64 in random order. Three windows on entries {6, 3}, {1, 6} and {4, 0} whose neighbours hold random data: save flag and save enable set with step 4 (with sample beats equal to valid headers), save flag without save enable with step 0 into saturation, save enable without save flag with adaptation off and saturating cancelled samples. 65,536 bad beats before the last window.
      - Header decoding and the dropped-beat count (R3), head and zone selection, tap-memory data and spare bits, the saved entry read back against the model with spare bits zero, the dropped-beat count held at FFFF.
@@ -196,7 +196,7 @@ Runs
      - The warm-up of every segment after the first, from the word read in the preamble, decides the first own decisions after its edge, and the other track's cancelled samples follow them.
    * - ``+test=cuts``
      - Full rate, on entry {5, 2}. A tap write and a read-back whose response a reset cuts after two beats, then twelve phases, each with a read-back, a tap write, a second read-back, three dropped beats and a tap write that a reset of one cycle cuts 0 to 11 cycles after its trigger (the last data beat taken and the second response received). A last read-back ends the run.
-     - A reset never lets through a tap write that it cuts and never undoes one already written, so the outcome changes once over the sweep. On the RTL, delays 0 to 3 lose the write and 4 to 11 let it through.
+     - A reset never lets through a tap write that it cuts and never undoes one already written, so the outcome changes once over the sweep. On the RTL, delays 0 to 7 lose the write and 8 to 11 let it through.
    * - ``+test=idle``
      - Full rate outside the idle periods. A configuration with adaptation and save on and step 3, tap writes of entries {3, 6}, {0, 2} and {7, 5} (soft, narrow and soft channels), fourteen windows on those entries with random save flags, and a read-back of each entry. Twelve idle periods lie between windows, one length in each of twelve log-spaced bands from 3 to 32,000 cycles or beats, drawn by the generator. Six are cycles with ``rb_valid`` low and six are dropped beats, and four of the twelve have output stalls. One window follows the window before it directly, and that one follows an idle period.
      - Bit-exact output of every window after idle periods of 4 to 18,803 cycles at ``LANES`` = 3 and 3 to 23,665 at ``LANES`` = 2, the dropped-beat count in every status beat (R3), taps saved across idle periods, and the first header interval after idle. No sample or decision macro is accessed in any idle stretch, the longest of which exceeds 8,192 cycles.
@@ -241,33 +241,33 @@ The three ``stalls`` runs are the sustained-load test. They share one case, with
      - 3,168 and 3,168
      - 3,168 and 3,168
    * - input gaps, share of cycles
-     - 1,460, 24.7%
-     - 1,443, 22.1%
-     - 1,441, 23.8%
-     - 1,457, 19.0%
-     - 1,449, 17.2%
-     - 1,437, 17.8%
+     - 1,448, 24.1%
+     - 1,454, 23.7%
+     - 1,450, 24.2%
+     - 1,455, 18.0%
+     - 1,444, 16.9%
+     - 1,412, 19.2%
    * - single-cycle input gaps
-     - 814
-     - 827
-     - 806
-     - 805
-     - 825
-     - 808
+     - 795
+     - 824
+     - 807
+     - 816
+     - 829
+     - 776
    * - held output beats, share of cycles
-     - 58, 28.4%
-     - 77, 45.3%
-     - 59, 44.5%
-     - 60, 36.0%
-     - 103, 49.3%
-     - 58, 26.3%
+     - 72, 42.9%
+     - 83, 43.9%
+     - 48, 42.0%
+     - 79, 37.5%
+     - 88, 31.9%
+     - 59, 40.0%
    * - single-cycle holds
-     - 20
-     - 23
-     - 18
-     - 19
+     - 27
+     - 32
+     - 13
+     - 28
      - 38
-     - 21
+     - 20
    * - sample beats lost, repeated
      - 0, 0
      - 0, 0
@@ -353,52 +353,52 @@ All runs pass on the RTL at both lane counts. Times are wall-clock seconds of on
      - cycles, 2 lanes
      - seconds, 2 lanes
    * - ``workload``
-     - 55,254
-     - 1.14
-     - 77,782
-     - 0.77
-   * - ``stalls`` seed 1
-     - 52,480
-     - 1.04
-     - 69,873
-     - 1.03
-   * - ``stalls`` seed 2
-     - 52,843
+     - 55,266
      - 0.90
-     - 70,346
-     - 1.02
+     - 77,794
+     - 0.63
+   * - ``stalls`` seed 1
+     - 53,705
+     - 0.53
+     - 69,343
+     - 0.90
+   * - ``stalls`` seed 2
+     - 53,656
+     - 0.87
+     - 67,832
+     - 0.52
    * - ``stalls`` seed 3
-     - 53,450
-     - 0.96
-     - 68,311
-     - 0.93
+     - 53,338
+     - 0.84
+     - 70,231
+     - 0.82
    * - ``reset``
-     - 30,949
-     - 0.41
-     - 42,171
-     - 0.51
+     - 58,744
+     - 0.91
+     - 81,243
+     - 1.02
    * - ``config``
-     - 107,913
-     - 1.28
-     - 124,809
-     - 1.12
+     - 108,197
+     - 0.96
+     - 125,093
+     - 0.85
    * - ``edges``
-     - 27,841
-     - 0.37
-     - 39,105
-     - 0.48
+     - 27,845
+     - 0.43
+     - 39,109
+     - 0.29
    * - ``cuts``
-     - 841
+     - 889
      - 0.02
-     - 841
-     - 0.02
+     - 889
+     - 0.01
    * - ``idle``
-     - 233,776
-     - 3.43
-     - 318,833
-     - 3.05
+     - 233,823
+     - 2.22
+     - 318,877
+     - 2.23
 
-``FIGURE window_cycles`` is 13,709 at ``LANES`` = 3, within the 14,100 of the specification, and 19,341 at ``LANES`` = 2, both equal to the window length that the bench expects.
+``FIGURE window_cycles`` is 13,713 at ``LANES`` = 3, within the 14,100 of the specification, and 19,345 at ``LANES`` = 2, both equal to the window length that the bench expects.
 
 Readings of the interface specification
 ---------------------------------------
@@ -410,7 +410,7 @@ Where the interface specification allows more than one reading, the model takes 
 * The window header holds the head below the zone, while the entry index is {head, zone}. The entry of a window is therefore not bits 41:36 of its header, unlike the tap write and tap read.
 * The retry buffer is taken to restart with the block. During a reset the bench changes the offered beat to the first beat of the next phase, even when the beat offered before had not transferred.
 * The first window-header interval after idle covers only the load (1,057 cycles at ``LANES`` = 3 and 1,058 at ``LANES`` = 2 in ``idle``), because the next header is taken into the input buffer. The interface specification says only that this interval is shorter than in steady state, so ``idle`` checks no more than that, and the figure is taken in steady state, between the third and fourth headers.
-* A tap write is in progress until its entry is written, in a cycle that neither specification gives, so a reset shortly after its last data beat may find the entry written or not. Since a reset cannot undo a write and lets none through after it, the outcome over a sweep of reset delays with the same traffic changes at most once, from lost to written.
+* A tap write is in progress until its entry is written. The interface specification gives that edge only for a header that finds the block idle with an empty input buffer, so the bench does not predict the outcome of each cut. Since a reset cannot undo a write and lets none through after it, the outcome over a sweep of reset delays with the same traffic changes at most once, from lost to written.
 
 Known weaknesses
 ----------------
@@ -418,7 +418,7 @@ Known weaknesses
 * Scan is not exercised. ``scan_en`` and ``scan_in`` are held low, and ``scan_out`` is not checked, because it is low only in the RTL and carries flip-flop data in the stitched netlist.
 * The window count is not taken past 65,535, so its wrap is not checked.
 * The reset value 8 of the LMS step exponent cannot be seen at the ports, since a configuration packet writes all three registers and adaptation is off after reset.
-* No reset falls between the status beat of a saving window and the end of its tap save, because the outcome in the tap memory is not defined at the ports. Resets while idle, other than the power-up reset, and back-to-back resets are not run.
+* No reset falls between the transfer of a saving window's status beat and its tap save two edges later, which the interface specification defines as leaving the entry as it was; the reset run cuts a saving window two beats before its status beat, and during its unload. Resets while idle, other than the power-up reset, and back-to-back resets are not run.
 * ``sd_data`` is not checked while ``sd_valid`` is low, and ``rb_ready`` is checked only around a reset.
 * The unknown-value checks mean something only in a four-state simulator, since Verilator has two states.
 * The three stall runs share one case and differ only in traffic. The reset points are placed by beat counts and one fixed delay, not at random.
@@ -449,7 +449,7 @@ The sign-off mutant check was run again on the bench with the idle memory check 
    * - bit 1 of the preamble word index stuck at 1 in track B (Yosys codes the index in two bits, so lane 2 reads word 398 for its first word 266)
      - ``edges``. Lane 2 of track B takes its first warm-up samples from the wrong word and decides the first own decisions after sample 5,632 in the wrong phase, so the cancelled samples of track A there differ from the model (output beat 704 on).
    * - ``~rst_q`` stuck at 1 in the tap-memory enable of the sequencer, so only the first reset register holds a tap write off
-     - ``cuts``. The tap write cut with reset delay 2 is written and the one with delay 3 is lost, and the bench fails on the second.
+     - ``cuts``. The tap write cut with reset delay 6 is written and the one with delay 7 is lost, and the bench fails on the second.
    * - a lane's read-request condition stuck at 0 in the logic of ``lane_select`` of track B, for lane 0
      - None can, proved by ``make formal``. With the condition false, ``lane_select`` keeps the value set before it in the same block, which is 0 except in a preamble read. Preamble reads are issued in cycles 0 and 1 of a pass, and lane 0 requests words only from cycle 49 on, so the value is always 0, the number of lane 0. The sign-off proof did not finish on the full design, so the proof is made on ``itic_track``, the smallest unit that holds both the request and the preamble. It shows by k-induction (SymbiYosys, yices, depth 8 half-cycle steps with the clock gates modelled) that in every state reached after a reset ``lane_select`` equals its value with lane 0's condition removed. It passes at ``LANES`` = 3 and 2 in about 5 s each. The lemmas are that lane 0's copies of reset and enable equal the track's, that lane 0 runs in step with the track's cycle counter up to cycle S + 68 and steps only up to S + 63, and that its word request is high only from cycle 49 on. The one input assumption is the track's own check that no pass starts while one runs, which the sequencer meets by starting a pass only after both pass-done pulses. The proof does not cover that assumption, which the bench exercises in every window. ``make formal-bad`` runs the proof on a copy of the track that also issues a preamble read in cycle 84, where lane 0 requests its second word, and the induction step fails on the ``lane_select`` property. A simulation of that copy of the track alone gives ``lane_select`` 0 in cycle 84 against 2 with the condition stuck at 0, so the failure is real.
    * - ``gradient_on`` stuck at 1 in the last lane of track A

@@ -110,7 +110,7 @@ Open:
 
 ## Sustained load
 
-The three `stalls` runs of the bench (`+test=stalls`, seeds 1, 2 and 3, at `LANES` = 3 and 2) are the sustained-load test: random input gaps (a quarter of the beats follow a single-cycle gap, and some gaps last up to 400 cycles) and output stalls (single cycles, short bursts and holds of up to 800 cycles), random data on `rb_data` between beats, and three windows of which the first two are back to back. Each run prints its figures as `FIGURE` lines and fails if a sample beat is lost or repeated. At `LANES` = 3 each seed passes 3 windows with 3,193 input and 3,190 output beats and 3,168 sample beats in and out, with input gaps on 22.1 to 24.7% of the cycles (806 to 827 single-cycle gaps), output holds on 28.4 to 45.3% of the output cycles (18 to 23 single-cycle holds), and no sample beat lost or repeated. The verification plan, section "Sustained load", gives every figure at both lane counts. Sign-off's `gatesim` runs the same three runs on the synthesised and the final netlist.
+The three `stalls` runs of the bench (`+test=stalls`, seeds 1, 2 and 3, at `LANES` = 3 and 2) are the sustained-load test: random input gaps (a quarter of the beats follow a single-cycle gap, and some gaps last up to 400 cycles) and output stalls (single cycles, short bursts and holds of up to 800 cycles), random data on `rb_data` between beats, and three windows of which the first two are back to back. Each run prints its figures as `FIGURE` lines and fails if a sample beat is lost or repeated. At `LANES` = 3 each seed passes 3 windows with 3,193 input and 3,190 output beats and 3,168 sample beats in and out, with input gaps on 23.7 to 24.2% of the cycles (795 to 824 single-cycle gaps), output holds on 42.0 to 43.9% of the output cycles (13 to 32 single-cycle holds), and no sample beat lost or repeated. The verification plan, section "Sustained load", gives every figure at both lane counts. Sign-off's `gatesim` runs the same three runs on the synthesised and the final netlist.
 
 ## Hand-off views
 
