@@ -267,6 +267,15 @@ scan-en-report:
 	  || { grep -E '^(ERROR|Error)' $(CHECKS)/scan_en_report.log; exit 1; }
 	grep '^scan_en:' $(CHECKS)/scan_en_report.log
 
+# A report, not a check: each scan chain's flop count and the x range of its flops on the final layout, for the
+# integration notes. make scan-shift-final checks the chains' function.
+.PHONY: scan-chains
+scan-chains:
+	@mkdir -p $(CHECKS)
+	DATABASE=$(FINAL_DB) $(CHECK_OPENROAD) scripts/scan_chains.tcl > $(CHECKS)/scan_chains.log 2>&1 \
+	  || { grep -E '^(ERROR|Error)' $(CHECKS)/scan_chains.log; exit 1; }
+	grep '^scan chains\|^chain ' $(CHECKS)/scan_chains.log
+
 # port budgets of the timing views
 # Each corner takes two sessions, openroad for the reference arrival and the flat slack on the final layout and sta
 # for the view, so the check needs make views first.
