@@ -1,9 +1,41 @@
 Nilgiri-ITIC integration notes
 ==============================
 
-Nilgiri-ITIC is delivered to the chip as one hard block, ``nilgiri_itic``, with a die of 254.880 x 170.640 um and the core 2.16 um inside it on every side. It has one clock, ``clk``, signal pins on the north, east and south edges, and its supply pins on M9. Every figure below comes from run R7, the closing run (one ``make signoff`` from a fresh clone of commit 6b5435f, RTL a033aa2), unless another run is named. R7's final DEF, netlists and views are identical to those of run R6 (commit a8110ef), and its GDS and SPEF differ from R6's only in their date fields, so a table or figure that names run R6 holds for R7 as it stands. Synthesis, floorplan, power grid and placement are the same in runs R5 to R8, so the pins and straps are those of all four runs. Run R8 (release 1.1) changed only the global route, detailed route, ECO and views stages, to keep 10 ps of hold inside the block and to make the views checkable (record runs/R8_hold_margin.rst). Its figures are named where they differ: the block's own timing, the port timing of the views, the hand-off views and the open items.
+Nilgiri-ITIC is delivered to the chip as one hard block, ``nilgiri_itic``, with a die of 254.880 x 170.640 um and the core 2.16 um inside it on every side. It has one clock, ``clk``, signal pins on the north, east and south edges, and its supply pins on M9. The figures below come from the runs that each names: release 1.0 (runs R5 to R7) and release 1.1 (run R8, which changed only global route, detailed route, the ECO and the views). The release that is handed off is 1.2 (README, release table), built by run R13 on the same RTL, floorplan, pins and power grid; the table that follows gives its figures where its record has them, and those take the place of the older figures below. Release 1.2's port timing of the views, scan-enable report and scan-chain ranges were not read out of its build. The RTL of c775e8f, not yet signed off, changes the layout again (README, section "Status").
 
-The block is signed off. Run R7's sign-off gave SIGNOFF PASS with 28 checks passed, and the project's own checks passed beside it.
+Release 1.2 is signed off: run V3, ``signoff run --release`` on run R13's build, gave SIGNOFF PASS with 29 checks passed.
+
+.. list-table:: Release 1.2 (run R13's record) against release 1.1 (run R8)
+   :header-rows: 1
+   :widths: 52 24 24
+
+   * - figure
+     - release 1.2, run R13
+     - release 1.1, run R8
+   * - mean clock arrival over the register clock pins at SS, extracted (sign-off); the insertion delay that the chip should take at SS
+     - 385.6 ps
+     - 407.3 ps
+   * - spread of the arrivals over register and SRAM clock pins at SS, TT and FF (``make clock-skew``)
+     - 48.3, 36.4 and 32.5 ps
+     - 54.3, 43.6 and 39.4 ps
+   * - registers on port paths, spread about the mean at SS (sign-off, limit 50 ps)
+     - 23.6 ps
+     - 21.9 ps
+   * - clock-pin slew at TT (sign-off, limit 60 ps)
+     - 36.5 ps
+     - 42.4 ps
+   * - setup at SS and hold at FF inside the block (sign-off)
+     - +15.1 and +11.4 ps
+     - +15.2 and +10.3 ps
+   * - shift-mode setup at SS (sign-off, a ``scan_en`` path)
+     - +3,088.8 ps
+     - +3,110.8 ps
+   * - power at TT on the workload run (sign-off)
+     - 79.8 mW
+     - 81.2 mW
+   * - static IR drop on VDD and VSS (sign-off)
+     - 1.05% and 0.99%
+     - 1.05% and 0.99% (run R6)
 
 Pins
 ----

@@ -289,7 +289,7 @@ Sizes and margins
    * - window at full rate
      - load about 1,066, four passes of 2,894, unload 1,064, save 5 and the next header 2, 13,713 cycles in the bench against the 14,100 of the target
    * - outline
-     - 97,739 cells at synthesis of the frozen RTL (13,905 um2) and the nine macros (8,674 um2) at 54% give a core of 250.560 x 166.320 um (41,673 um2, 1.507:1), 54.18% utilized. The core is 80 um taller than the 86.16 um decision-macro stack, which leaves about 40 um above and below it. With the 2.16 um margin to the die on each side, the die is 254.880 x 170.640 um, 43,493 um2.
+     - 97,739 cells at synthesis of the frozen RTL (13,905 um2) and the nine macros (8,674 um2) at 54% give a core of 250.560 x 166.320 um (41,673 um2, 1.507:1), 54.18% utilized. The core is 80 um taller than the 86.16 um decision-macro stack, which leaves about 40 um above and below it. With the 2.16 um margin to the die on each side, the die is 254.880 x 170.640 um, 43,493 um2. The RTL of c775e8f synthesises to 98,176 cells (13,980.6 um2 with each flop at its scan twin's area), which fill the frozen core to 54.36%.
 
 Planned size
 ------------

@@ -262,6 +262,18 @@ Placed timing is at SS with ideal clocks, 5% derates and 30 ps of setup uncertai
      - SIGNOFF PASS, 29 checks with ``record``; nothing open in sign-off
      - 41,673
      - R13_make_signoff
+   * - R15
+     - c775e8f, flow 72dbd74 (the core frozen at a033aa2's outline)
+     - ``make signoff`` from a fresh clone on an empty build folder; had reached the ECO's incremental detailed route
+       when recorded, with no sign-off
+     - 98,176 at synthesis
+     - -52.6 routed, +15.8 after the ECO's swaps (SS, extracted)
+     - -186.7 routed
+     - -4.5 ps routed at FF; +3.2 ps after the swaps, one delay cell routing
+     - none (3 extra iterations)
+     - 0 router markers after detailed route
+     - 41,673
+     - R15_packet_completion
    * - C1, C2, C3, C4
      - a033aa2, flow 3cb81bb, 06a07ec, a8110ef and 3689c5c
      - CI placement, neither timing-driven nor routability-driven (``make ci``; C4 at six threads a job, 19 min 54 s)

@@ -8,6 +8,8 @@ The routed and filled design of run R13 (release 1.2, RTL a033aa2), drawn by `sc
 
 ## Status
 
+The repository's RTL is that of c775e8f, which is not yet signed off. In it a window and a tap read finish, and a window saves its taps, only once the last output beat has transferred on `sd_data` (interface specification, sections "Packet decoder" and "Reset"); in the RTL of a033aa2, which every release below carries, a reset could let through a tap write queued behind a tap-read response that `sd_ready` held, or the tap save of a window whose status beat it cut. The window takes 13,713 cycles at `LANES` = 3 and 19,345 at `LANES` = 2 (`make sim`, `make sim-lanes2`), four more than before. The floorplan keeps the core frozen with a033aa2's outline. Run R15 (record runs/R15_packet_completion.rst), one `make signoff` from a fresh clone of 72dbd74 on an empty build folder, routed the new netlist with 0 markers and had reached the ECO's incremental detailed route, with setup +15.8 ps at SS after the ECO's threshold swaps, when it was recorded; it gave no sign-off verdict. Until a run signs it off, release 1.2 below is the last signed-off release, with the fault above.
+
 Run R8 (record runs/R8_hold_margin.rst) built release 1.1 on an empty build folder. Its closing `make signoff`, from a fresh clone of commit 510b867 on that build, gave SIGNOFF PASS with 28 checks passed, and every project check and failing case passed beside it. The block keeps 10 ps of hold at every corner in both modes (+10.3 ps at FF, +19.2 at TT, +21.9 at SS) and 15 ps of setup at SS (+15.2 ps), and its views carry their derates and pin limits and are checked against the final layout. Run V2 (record runs/V2_release.rst) signed off release 1.1, commit 0053036, with `signoff run --release`: SIGNOFF PASS with 29 checks passed, `record` among them, and nothing open. Release 1.0 (runs R7 and V1) stays as it was signed off.
 
 Release 1.2 builds from its own commit in the table below, and its flow is no longer release 1.1's. The wire model of placement, the tree and global route is fitted to the routed extraction (`scripts/wire_rc.py`, `flow/wire_rc.tcl`), every net between tree cells has a double-spacing rule, global route repairs slew to 176 ps (45% under the limit, for the fitted model's low reading of long nets' far-load slew) and hold once with 14 ps to spare, the scan chains are ordered by the hold skew of their hops, and a leakage recovery stage follows the ECO. Run R13 (record runs/R13_make_signoff.rst), one `make signoff` from a fresh clone of 51969be on an empty build folder, routed clean with no slew miss: 5,029 hold cells in all (R8: 13,617), 101,370 cells (R8: 108,984), hold +11.4 ps at FF and setup +15.1 ps at SS, skew at most 48.3 ps, clock-pin slew 36.5 ps at TT, SLVT 1.15%. Its sign-off failed only on the slew row that run R12 had left in signoff/pending, under which nothing failed. Commit 48914a4 removed that row, and run R14, `make signoff` from a fresh clone of 48914a4 on R13's build (no stage ran again, since every stage's inputs were equal), gave SIGNOFF PASS with 28 checks passed, and run V3 signed off release 1.2, commit de1b635, with `signoff run --release`: SIGNOFF PASS with 29 checks passed, `record` among them. Every project check and failing case passed beside it except `estimate-correlation`, which misses its clock-arrival and setup-move targets and stands in signoff/pending with its three attempts. A `make signoff` of the release commit on an empty build folder did not run after R13; R14's stages are R13's, built from an empty folder by the same scripts.
@@ -94,6 +96,10 @@ Closed in run R6:
 - Hold buffers on the scan chains. The chains are stitched again by leaf clock net after the tree (record runs/R6_chain_order.rst): hold buffers fell from 11,004 to 5,433 and the final cells from 106,320 to 100,800.
 - Scan-enable timing. The shift mode times `scan_en` against its port budget (record runs/S2_scan_enable.rst), and hold repair now covers its SE pins: shift-mode hold is +3.0 ps at FF, against -24.6 ps on R5's layout.
 
+Open for the RTL of c775e8f:
+
+- Layout and sign-off of the packet-completion repair. Run R15 had not ended (record runs/R15_packet_completion.rst): its routed setup at SS was -52.6 ps on the paths from the sequencer's beat counter through the output-beat multiplexer, the ECO's swaps brought it to +15.8 ps, and one SRAM data input took the ECO's first delay cell on the block, whose incremental route was running. The integration notes still give release 1.1's and 1.0's figures where they name those runs.
+
 Open for release 1.2:
 
 - Estimate correlation (`make estimate-correlation`), run R13: clock arrival 10.19% off the extraction at SS and 8.75% at FF at the 95th percentile (limit 2%), nearly evenly late by 30 to 40 ps at SS; worst setup moved -43.2 ps from global route to the routed extraction (limit 5 ps), and the ECO restored +16.2 ps by threshold swaps; hold moved +2.2 ps (passes). Three plans were tried: the tree on the signal layers with the fitted values (R8's layout 10.6%, R12 10.44%, R13 10.19%); the tree on M6 and M7 alone with its own capacitance (run R9: detailed route did not converge; the same values on R8's global routes read 3.8%); signals sharing M6 and M7 with the tree (run R10: global route did not end). Rows `project:estimate-correlation:clock` and `:setup` in signoff/pending (keyed `project:`, since signoff reads a row under the design's name as one of its own checks and stops with an error on any other).
@@ -102,7 +108,7 @@ Open for release 1.2:
 Open:
 
 - The mutant survivors `lane_select`, `done_a_seen` and `gradient_on` stay in the sign-off mutant figures. Each is proved unable to change an output, `lane_select` and `done_a_seen` by `make formal` and `gradient_on` by `make formal-gradient`. For `done_a_seen` the equal pass-done pulses of the two tracks are proved and the sequencer's step is read from its RTL. The `gradient_on` proof assumes that `adapt` and `pass_num` hold through a pass, which the sequencer's RTL meets (verification plan, section "Mutant survivors").
-- The ECO's delay-cell repair with its incremental route did not run on the block's layout in R8, R12 or R13, because threshold swaps left nothing under either margin. It ran on a small routed block only.
+- The ECO's delay-cell repair with its incremental route did not run on the block's layout in R8, R12 or R13, because threshold swaps left nothing under either margin. In run R15 it placed one delay cell on the block's layout, and its incremental route had not ended when the run was recorded.
 - Each view is exact for its own check, and its other check needs the wider derate in its comment. There is no TT view.
 - The views, abstract, SPEF and SDCs are checked by the project's checks, not by sign-off.
 - The leaf clock nets are routed as signals, mostly on M2 and M3, under the default rule, by choice (block specification, section "Clocks, reset and test"). The tree is balanced again on the global routes.
