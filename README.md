@@ -166,6 +166,7 @@ The project needs the `signoff` command installed on the build machine: it is th
 | `make signoff` | every stage to GDS and the views, then the full `signoff` run with `--record` and, beside it, the project's own checks and their failing cases |
 | `make checks`, `make checks-bad` | the project's own checks (scan shift, four-state reset check, skew, Vt share, utilization, outline, routed path-group slack, the views against the budgets and the flat timing, the abstract, SPEF and hand-off SDCs against the final layout, the global-route estimate against the extraction) and their failing cases, after `make views` |
 | `make view-budgets`, `make abstract-lef`, `make spef-nets`, `make handoff-sdc`, `make estimate-correlation` | single checks of `make checks`, each with a `-bad` failing case |
+| `make scan-chains` | each scan chain's flop count and the x range of its flops on the final layout, after `make final` (a report, without a verdict) |
 | `make scan-en-report` | the scan enable's latest arrival and worst slew at SS in `shift` on the final layout, after `make views` (a report, without a verdict) |
 
 Runs are pinned to `THREADS` (default 8), and detailed routing to `DROUTE_THREADS` (default 14).
