@@ -11,8 +11,10 @@ A first start of the same run at c775e8f, whose floorplan still sized the core f
 the tree stage: the new netlist (13,980.6 um2 with each flop at its scan twin's area, against 13,905) gave a core
 250.992 um wide and a die of 43,566 um2, over the locked goal of 43,493 um2. Commit 72dbd74 freezes the outline.
 
-The run had not ended when this record was written. Its figures up to the ECO stage are below; the leakage recovery,
-finish, views, sign-off and the project checks had not run, so R15 gives no sign-off verdict.
+The run stopped at 00:35 in the ECO stage, with ``make`` exit status 2: the ECO's detailed route of its one delay
+cell ended with ``[ERROR DRT-1231] Pin u_track_b.u_lane0.clipped\[12\]$_DFF_P_/SI does not have access point``, in
+its third pass. The leakage recovery, finish, views, sign-off and the project checks did not run, so R15 gives no
+sign-off verdict.
 
 Stages
 ------
@@ -58,7 +60,8 @@ Stages
        to +15.8 ps at SS), and 33 for slew, all but two of them HB2xp67 hold cells whose outputs were over the 320 ps
        limit (RVT to LVT; up to 397.8 ps before) and the other two one buffer; one endpoint left under the 10 ps hold margin, ``u_sram_b1.u_macro/wd_in[16]`` at +3.2 ps, got one
        delay cell (``eco_hold_110323``, HB1xp67, hold +20.1 ps by the ECO's estimate). Its two nets were routed
-       again: the router's first pass over the die found 1,384 violations at 70%, at 40 GB
+       again: the router's passes over the whole die left 2,196 and then 2,184 violations, about 20 minutes a pass
+       at 41 GB, and the third pass stopped on DRT-1231 at the SI pin of a flop that the ECO had neither swapped nor rewired
      - 36 swaps, no delay cell
 
 The routed setup miss lies on the paths from the sequencer's beat counter to the packer's staging register, through
@@ -68,7 +71,16 @@ estimate of the same paths read +23.2 ps or better: the move of -75.8 ps is the 
 fault that the estimate-correlation row of signoff/pending describes.
 
 The ECO's delay-cell repair, which no earlier run had needed on the block, ran here for the first time on the block's
-own layout: one HB1xp67 at an SRAM data input. The record does not yet show its routed result.
+own layout: one HB1xp67 at an SRAM data input. Its incremental route failed. The detailed route of the full stage had
+ended with 0 markers, and the ECO changed two nets' wires and 89 cells' threshold flavours, yet the router's first
+pass over the die found 2,196 violations. The cause was not traced in this run. One reading, not checked, is that the
+swapped masters' pin shapes do not match the access points of the wires that the first route left, which the sign-off
+checks of R13 (after 28,957 swaps with no new route) would not see. The flow's ECO has no recovery from DRT-1231: it
+neither destroys the wires of the nets whose pins lose their access nor routes again.
+
+Next steps: rerun the ECO stage from R15's route database with the nets named by DRT-1231 (or every net on a swapped
+or added cell) destroyed before the incremental route, or route the delay cells' nets before the threshold swaps;
+then the leakage recovery, finish, views, sign-off and project checks.
 
 Simulation of c775e8f
 ---------------------

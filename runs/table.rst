@@ -264,12 +264,12 @@ Placed timing is at SS with ideal clocks, 5% derates and 30 ps of setup uncertai
      - R13_make_signoff
    * - R15
      - c775e8f, flow 72dbd74 (the core frozen at a033aa2's outline)
-     - ``make signoff`` from a fresh clone on an empty build folder; had reached the ECO's incremental detailed route
-       when recorded, with no sign-off
+     - ``make signoff`` from a fresh clone on an empty build folder; stopped in the ECO's incremental detailed route
+       on DRT-1231 (2,184 violations after two passes), with no sign-off
      - 98,176 at synthesis
      - -52.6 routed, +15.8 after the ECO's swaps (SS, extracted)
      - -186.7 routed
-     - -4.5 ps routed at FF; +3.2 ps after the swaps, one delay cell routing
+     - -4.5 ps routed at FF; +3.2 ps after the swaps, one delay cell not routed
      - none (3 extra iterations)
      - 0 router markers after detailed route
      - 41,673

@@ -8,7 +8,7 @@ The routed and filled design of run R13 (release 1.2, RTL a033aa2), drawn by `sc
 
 ## Status
 
-The repository's RTL is that of c775e8f, which is not yet signed off. In it a window and a tap read finish, and a window saves its taps, only once the last output beat has transferred on `sd_data` (interface specification, sections "Packet decoder" and "Reset"); in the RTL of a033aa2, which every release below carries, a reset could let through a tap write queued behind a tap-read response that `sd_ready` held, or the tap save of a window whose status beat it cut. The window takes 13,713 cycles at `LANES` = 3 and 19,345 at `LANES` = 2 (`make sim`, `make sim-lanes2`), four more than before. The floorplan keeps the core frozen with a033aa2's outline. Run R15 (record runs/R15_packet_completion.rst), one `make signoff` from a fresh clone of 72dbd74 on an empty build folder, routed the new netlist with 0 markers and had reached the ECO's incremental detailed route, with setup +15.8 ps at SS after the ECO's threshold swaps, when it was recorded; it gave no sign-off verdict. Until a run signs it off, release 1.2 below is the last signed-off release, with the fault above.
+The repository's RTL is that of c775e8f, which is not yet signed off. In it a window and a tap read finish, and a window saves its taps, only once the last output beat has transferred on `sd_data` (interface specification, sections "Packet decoder" and "Reset"); in the RTL of a033aa2, which every release below carries, a reset could let through a tap write queued behind a tap-read response that `sd_ready` held, or the tap save of a window whose status beat it cut. The window takes 13,713 cycles at `LANES` = 3 and 19,345 at `LANES` = 2 (`make sim`, `make sim-lanes2`), four more than before. The floorplan keeps the core frozen with a033aa2's outline. Run R15 (record runs/R15_packet_completion.rst), one `make signoff` from a fresh clone of 72dbd74 on an empty build folder, routed the new netlist with 0 markers, and the ECO's threshold swaps took setup at SS from -52.6 to +15.8 ps, but the ECO's incremental route of its one delay cell stopped on DRT-1231 (a flop's SI pin without an access point), so the run gave no sign-off verdict. Until a run signs it off, release 1.2 below is the last signed-off release, with the fault above.
 
 Run R8 (record runs/R8_hold_margin.rst) built release 1.1 on an empty build folder. Its closing `make signoff`, from a fresh clone of commit 510b867 on that build, gave SIGNOFF PASS with 28 checks passed, and every project check and failing case passed beside it. The block keeps 10 ps of hold at every corner in both modes (+10.3 ps at FF, +19.2 at TT, +21.9 at SS) and 15 ps of setup at SS (+15.2 ps), and its views carry their derates and pin limits and are checked against the final layout. Run V2 (record runs/V2_release.rst) signed off release 1.1, commit 0053036, with `signoff run --release`: SIGNOFF PASS with 29 checks passed, `record` among them, and nothing open. Release 1.0 (runs R7 and V1) stays as it was signed off.
 
@@ -98,7 +98,7 @@ Closed in run R6:
 
 Open for the RTL of c775e8f:
 
-- Layout and sign-off of the packet-completion repair. Run R15 had not ended (record runs/R15_packet_completion.rst): its routed setup at SS was -52.6 ps on the paths from the sequencer's beat counter through the output-beat multiplexer, the ECO's swaps brought it to +15.8 ps, and one SRAM data input took the ECO's first delay cell on the block, whose incremental route was running. The integration notes still give release 1.1's and 1.0's figures where they name those runs.
+- Layout and sign-off of the packet-completion repair. Run R15 stopped in the ECO (record runs/R15_packet_completion.rst): its routed setup at SS was -52.6 ps on the paths from the sequencer's beat counter through the output-beat multiplexer, the ECO's swaps brought it to +15.8 ps, and one SRAM data input took the ECO's first delay cell on the block, whose incremental route left 2,184 violations after two passes over the die and stopped on DRT-1231. The ECO has no recovery from DRT-1231. The integration notes still give release 1.1's and 1.0's figures where they name those runs.
 
 Open for release 1.2:
 
@@ -108,7 +108,7 @@ Open for release 1.2:
 Open:
 
 - The mutant survivors `lane_select`, `done_a_seen` and `gradient_on` stay in the sign-off mutant figures. Each is proved unable to change an output, `lane_select` and `done_a_seen` by `make formal` and `gradient_on` by `make formal-gradient`. For `done_a_seen` the equal pass-done pulses of the two tracks are proved and the sequencer's step is read from its RTL. The `gradient_on` proof assumes that `adapt` and `pass_num` hold through a pass, which the sequencer's RTL meets (verification plan, section "Mutant survivors").
-- The ECO's delay-cell repair with its incremental route did not run on the block's layout in R8, R12 or R13, because threshold swaps left nothing under either margin. In run R15 it placed one delay cell on the block's layout, and its incremental route had not ended when the run was recorded.
+- The ECO's delay-cell repair with its incremental route did not run on the block's layout in R8, R12 or R13, because threshold swaps left nothing under either margin. In run R15 it placed one delay cell on the block's layout, and its incremental route failed (DRT-1231, see above).
 - Each view is exact for its own check, and its other check needs the wider derate in its comment. There is no TT view.
 - The views, abstract, SPEF and SDCs are checked by the project's checks, not by sign-off.
 - The leaf clock nets are routed as signals, mostly on M2 and M3, under the default rule, by choice (block specification, section "Clocks, reset and test"). The tree is balanced again on the global routes.
