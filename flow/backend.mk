@@ -15,7 +15,7 @@ views: $(BUILD)/views/nilgiri_itic_ss.lib $(BUILD)/views/nilgiri_itic_ff.lib $(B
 CTS_INPUTS = flow/cts.tcl flow/common.tcl flow/wire_rc.tcl flow/clock.tcl flow/restitch.tcl $(FUNC_SDC) $(BUILD)/place/nilgiri_itic.odb
 GROUTE_INPUTS = flow/groute.tcl flow/common.tcl flow/wire_rc.tcl flow/clock.tcl flow/routing.tcl $(FUNC_SDC) $(BUILD)/cts/nilgiri_itic.odb
 DROUTE_INPUTS = flow/droute.tcl flow/common.tcl flow/routing.tcl $(FUNC_SDC) $(BUILD)/groute/nilgiri_itic.odb
-ECO_INPUTS = flow/eco.tcl flow/common.tcl flow/wire_rc.tcl flow/routing.tcl $(FUNC_SDC) $(BUILD)/route/nilgiri_itic.odb
+ECO_INPUTS = flow/eco.tcl flow/eco_route.tcl flow/common.tcl flow/wire_rc.tcl flow/routing.tcl $(FUNC_SDC) $(BUILD)/route/nilgiri_itic.odb
 RECOVER_INPUTS = flow/recover.tcl flow/common.tcl $(FUNC_SDC) $(BUILD)/eco/nilgiri_itic.odb
 FINAL_INPUTS = flow/finish.tcl flow/common.tcl $(BUILD)/recover/nilgiri_itic.odb
 VIEWS_INPUTS = flow/views.tcl flow/annotate_view.tcl flow/common.tcl $(FUNC_SDC) constraints/nilgiri_itic.shift.sdc $(BUILD)/final/nilgiri_itic.odb
@@ -58,11 +58,19 @@ $(BUILD)/route/nilgiri_itic.odb: $(BUILD)/droute.inputs.sha
 	$(FLOW_ENV) openroad -no_splash -exit -threads $(DROUTE_THREADS) flow/droute.tcl 2>&1 | tee $(BUILD)/route/droute.log
 
 # The timing ECO runs with the detailed router's thread count. By default it repairs hold by threshold swaps and then
-# delay cells whose nets alone are routed again (see flow/eco.tcl).
+# delay cells (see flow/eco.tcl). Where it adds delay cells, it leaves placed.odb unrouted with its guides;
+# flow/eco_route.tcl routes and extracts it, and flow/eco.tcl times that route again with threshold swaps alone.
 ECO_REPAIR ?= hold
+ECO_RUN := openroad -no_splash -exit -threads $(DROUTE_THREADS)
 $(BUILD)/eco/nilgiri_itic.odb: $(BUILD)/eco.inputs.sha
+	rm -rf $(BUILD)/eco
 	mkdir -p $(BUILD)/eco
-	$(FLOW_ENV) ECO_REPAIR=$(ECO_REPAIR) openroad -no_splash -exit -threads $(DROUTE_THREADS) flow/eco.tcl 2>&1 | tee $(BUILD)/eco/eco.log
+	$(FLOW_ENV) ECO_REPAIR=$(ECO_REPAIR) $(ECO_RUN) flow/eco.tcl 2>&1 | tee $(BUILD)/eco/eco.log
+	if [ -f $(BUILD)/eco/placed.odb ]; then \
+	  $(FLOW_ENV) $(ECO_RUN) flow/eco_route.tcl 2>&1 | tee $(BUILD)/eco/eco_route.log && \
+	  $(FLOW_ENV) ECO_REPAIR=vt ECO_INPUT=$(BUILD)/eco/routed $(ECO_RUN) flow/eco.tcl 2>&1 | tee $(BUILD)/eco/eco_rerouted.log; \
+	fi
+	test -f $@
 
 # Leakage recovery swaps cells to a slower threshold where the margins allow, so no wire changes.
 $(BUILD)/recover/nilgiri_itic.odb: $(BUILD)/recover.inputs.sha

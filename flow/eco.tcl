@@ -7,18 +7,31 @@ source [file join [file dirname [info script]] routing.tcl]
 # endpoints whose hold slack is under the 10 ps that the block keeps against flat timing at the chip:
 #   hold (the default)  threshold swaps first, which keep every routed wire; then a delay cell in front of each
 #                       endpoint still under the margin, the new cells legalized with every other cell locked, and
-#                       only the nets of the new cells routed again, globally and in detail.
+#                       the new cells' nets routed again globally. Every signal wire is then removed and the
+#                       database written as placed.odb with its global-route guides, for flow/eco_route.tcl to
+#                       route in detail in a session of its own; this script then runs a second time on that
+#                       route (ECO_INPUT) with ECO_REPAIR = vt.
 #   vt                  threshold swaps alone; nothing is routed again.
 #   0                   the routed database passes through unchanged.
+# The delay cells' wires are not routed in detail on top of the routed database: an incremental detailed route of
+# one delay cell and 89 threshold swaps (run R15) reported 2,196 and then 2,184 spacing violations on M1 and M2
+# over the whole die in its first two passes, which leave routed nets in place, and stopped in the third on DRT-1231
+# at the scan input of a flop that the ECO had not touched. The router's own rule for a routed block's ECO is to
+# remove the wires of the nets that it names, or of every net with the guides kept; the second needs no retry.
+# ECO_INPUT names the database and extraction read (without extension), by default the detailed route stage's.
 
 suppress_message STA 1111
 suppress_message STA 1140
 
-read_db $build/route/nilgiri_itic.odb
+set input [expr {[info exists ::env(ECO_INPUT)] ? $::env(ECO_INPUT) : "$build/route/nilgiri_itic"}]
+read_db $input.odb
 
 set block [ord::get_db_block]
 set out_dir $build/eco
-file mkdir $out_dir/reports
+# The second pass, on the ECO's own route, writes its reports beside the first pass's.
+set report_root [expr {$input eq "$build/route/nilgiri_itic" ? $out_dir : "$out_dir/rerouted"}]
+set report_dir $report_root/reports
+file mkdir $report_dir
 
 read_corners {ss tt ff}
 set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFL* DFFASRHQN* DHL* DLL*}
@@ -36,23 +49,13 @@ if {![grt::have_routes]} {
 # budgets' reference register by its clock arrival when they are read; without wires that pick was 6.6 ps under
 # the FF mean on run R8 and read two scan inputs 8 ps low, where sign-off reads them with the wires.
 foreach corner {ss tt ff} {
-  read_spef -corner $corner $build/route/nilgiri_itic.spef
+  read_spef -corner $corner $input.spef
 }
 set ::clock_tree_built 1
 read_sdc $func_sdc
 check_constraints
 unset_case_analysis [get_ports scan_en]
 set_false_path -setup -from [get_ports scan_en]
-define_process_corner -ext_model_index 0 X
-
-proc extract_routed {spef} {
-  global platform
-  extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-  write_spef $spef
-  foreach corner {ss tt ff} {
-    read_spef -corner $corner $spef
-  }
-}
 
 proc timing_line {label} {
   set setup [sta::time_sta_ui [sta::worst_slack_cmd max]]
@@ -65,14 +68,14 @@ proc timing_line {label} {
 # markers in sign-off's drc, and 23 wires missing from the GDS). They are read again after the SDC, which sets the
 # port loads.
 foreach corner {ss tt ff} {
-  read_spef -corner $corner $build/route/nilgiri_itic.spef
+  read_spef -corner $corner $input.spef
 }
 set before [timing_line before]
-report_check_types -max_slew -max_capacitance -violators > $out_dir/reports/electrical.before.rpt
-set slew_before [regexp -all {VIOLATED} [exec cat $out_dir/reports/electrical.before.rpt]]
+report_check_types -max_slew -max_capacitance -violators > $report_dir/electrical.before.rpt
+set slew_before [regexp -all {VIOLATED} [exec cat $report_dir/electrical.before.rpt]]
 puts "$before, slew and capacitance misses $slew_before"
 # The routed extraction's endpoints under 40 ps of hold, to set beside the global route stage's list.
-set hold_counts_before [write_hold_endpoints $out_dir/reports/hold_endpoints.before.txt {ss tt ff} 40]
+set hold_counts_before [write_hold_endpoints $report_dir/hold_endpoints.before.txt {ss tt ff} 40]
 
 set mode [expr {[info exists ::env(ECO_REPAIR)] ? $::env(ECO_REPAIR) : "hold"}]
 if {$mode ni {hold vt 0}} {
@@ -81,17 +84,17 @@ if {$mode ni {hold vt 0}} {
 
 # The wires are the detailed route's, so its database and extraction are passed on.
 proc pass_routed {} {
-  global build out_dir
-  file copy -force $build/route/nilgiri_itic.spef $out_dir/nilgiri_itic.spef
+  global input out_dir
+  file copy -force $input.spef $out_dir/nilgiri_itic.spef
 }
 
 if {$mode eq "0"} {
   puts "ECO: repair is off (ECO_REPAIR is 0); the routed database passes through unchanged"
-  file copy -force $build/route/nilgiri_itic.odb $out_dir/nilgiri_itic.odb
+  file copy -force $input.odb $out_dir/nilgiri_itic.odb
   pass_routed
   # file copy keeps the source's date, which make would take for an out-of-date stage
   file mtime $out_dir/nilgiri_itic.odb [clock seconds]
-  write_timing_summary $out_dir [list "$before slew_cap_misses $slew_before" "eco repair off"]
+  write_timing_summary $report_root [list "$before slew_cap_misses $slew_before" "eco repair off"]
   exit 0
 }
 
@@ -204,7 +207,7 @@ if {$mode in {hold vt}} {
     return $swapped
   }
 
-  set log [open $out_dir/reports/vt_swaps.txt w]
+  set log [open $report_dir/vt_swaps.txt w]
   puts $log [format "%-60s %-26s %-26s %9s %9s %9s" instance from to hold_was hold_now setup_wns]
   set swaps [swap_thresholds min $hold_margin 20 $slower [list max $setup_limit]]
   lappend swaps {*}[swap_thresholds max $setup_floor 10 $faster [list min $hold_margin]]
@@ -230,7 +233,7 @@ if {$mode in {hold vt}} {
   proc worst_slew {pin} {
     return [get_property [get_pins $pin] slew_max]
   }
-  foreach pin [over_slew $out_dir/reports/slew.eco.rpt] {
+  foreach pin [over_slew $report_dir/slew.eco.rpt] {
     set was [worst_slew $pin]
     set drivers [get_pins -quiet -of_objects [get_nets -of_objects [get_pins $pin]] -filter "direction == output"]
     foreach driver $drivers {
@@ -268,24 +271,24 @@ proc hold_misses {margin} {
 set left [hold_misses $hold_margin]
 set after_swaps [timing_line swaps]
 puts "ECO: [llength $swaps] threshold swaps, [llength $left] endpoints left under the $hold_margin ps hold margin"
-puts [exec cat $out_dir/reports/vt_swaps.txt]
+puts [exec cat $report_dir/vt_swaps.txt]
 
 proc write_electrical {label} {
-  global out_dir
-  report_check_types -max_slew -max_capacitance -violators > $out_dir/reports/electrical.$label.rpt
-  return [regexp -all {VIOLATED} [exec cat $out_dir/reports/electrical.$label.rpt]]
+  global report_dir
+  report_check_types -max_slew -max_capacitance -violators > $report_dir/electrical.$label.rpt
+  return [regexp -all {VIOLATED} [exec cat $report_dir/electrical.$label.rpt]]
 }
 
 # Threshold swaps alone change no wire, so the detailed route stage's wires and extraction stand.
 if {$mode eq "vt" || ![llength $left]} {
   set slew_after [write_electrical after]
-  set hold_counts_after [write_hold_endpoints $out_dir/reports/hold_endpoints.after.txt {ss tt ff} 40]
+  set hold_counts_after [write_hold_endpoints $report_dir/hold_endpoints.after.txt {ss tt ff} 40]
   if {[llength $left]} {
-    puts "WARNING: [llength $left] hold endpoints are left under the margin, see $out_dir/reports/vt_swaps.txt"
+    puts "WARNING: [llength $left] hold endpoints are left under the margin, see $report_dir/vt_swaps.txt"
   }
   write_db $out_dir/nilgiri_itic.odb
   pass_routed
-  write_timing_summary $out_dir [list \
+  write_timing_summary $report_root [list \
     "$before slew_cap_misses $slew_before" \
     "$after_swaps slew_cap_misses $slew_after" \
     "eco_vt_swaps [llength $swaps] eco_delay_cells 0 eco_nets_routed 0 hold_endpoints_under_margin [llength $left]"]
@@ -319,7 +322,7 @@ foreach inst [$block getInsts] {
 unset_dont_use {HB1xp67_ASAP7* HB2xp67_ASAP7* HB3xp67_ASAP7* HB4xp67_ASAP7*}
 global_route -start_incremental
 set added {}
-set cells_log [open $out_dir/reports/delay_cells.txt w]
+set cells_log [open $report_dir/delay_cells.txt w]
 puts $cells_log [format "%-22s %-22s %9s %9s %9s  %s" instance master hold_was hold_now setup_own endpoint]
 set index 0
 foreach endpoint $left {
@@ -366,7 +369,7 @@ foreach endpoint $left {
 close $cells_log
 set_dont_use {HB1xp67_ASAP7* HB2xp67_ASAP7* HB3xp67_ASAP7* HB4xp67_ASAP7*}
 puts "ECO: [llength $added] delay cells"
-puts [exec cat $out_dir/reports/delay_cells.txt]
+puts [exec cat $report_dir/delay_cells.txt]
 
 # Cells that were placed before are locked, so that legalisation moves only the new ones.
 set locked {}
@@ -382,7 +385,7 @@ foreach inst $locked {
 }
 check_placement -verbose
 
-# the nets to route again: those on a new cell's pins
+# the nets to route again globally: those on a new cell's pins
 set dirty {}
 foreach name $added {
   foreach iterm [[$block findInst $name] getITerms] {
@@ -392,7 +395,7 @@ foreach name $added {
     }
   }
 }
-set nets_log [open $out_dir/reports/rerouted_nets.txt w]
+set nets_log [open $report_dir/rerouted_nets.txt w]
 foreach net [lsort [dict keys $dirty]] {
   puts $nets_log $net
 }
@@ -403,37 +406,23 @@ foreach net [dict values $dirty] {
     odb::dbWire_destroy [$net getWire]
   }
 }
-global_route -end_incremental -congestion_report_file $out_dir/reports/congestion.rpt
-if {[file exists $out_dir/reports/congestion.rpt] && [file size $out_dir/reports/congestion.rpt]} {
-  fail "the incremental global route left overflow, see $out_dir/reports/congestion.rpt"
-}
-detailed_route -output_drc $out_dir/reports/drc.rpt -verbose 1
-global_connect
-check_supply
-
-# routing checks
-set violations [routing_violations $out_dir/reports/drc.rpt]
-set open_nets [unrouted_nets]
-if {[llength $open_nets]} {
-  fail "[llength $open_nets] nets are not routed, first [lindex $open_nets 0]"
+global_route -end_incremental -congestion_report_file $report_dir/congestion.rpt
+if {[file exists $report_dir/congestion.rpt] && [file size $report_dir/congestion.rpt]} {
+  fail "the incremental global route left overflow, see $report_dir/congestion.rpt"
 }
 
-# The database is written before extraction, which drops the router's patches.
-write_db $out_dir/nilgiri_itic.odb
-if {$violations} {
-  puts "WARNING: $violations routing violations remain after the ECO, see $out_dir/reports/drc.rpt"
+# Every signal wire is removed, clock nets too; the guides stay in the database for the detailed route.
+set removed 0
+foreach net [$block getNets] {
+  if {[$net isSpecial] || [$net getSigType] in {POWER GROUND}} continue
+  if {[$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+    incr removed
+  }
 }
-
-extract_routed $out_dir/nilgiri_itic.spef
-set after [timing_line after]
-set slew_after [write_electrical after]
-set hold_counts_after [write_hold_endpoints $out_dir/reports/hold_endpoints.after.txt {ss tt ff} 40]
-set left_after [hold_misses $hold_margin]
-if {[llength $left_after]} {
-  puts "WARNING: [llength $left_after] hold endpoints are left under the margin on the new extraction"
-}
-write_timing_summary $out_dir [list \
+puts "ECO: the wires of $removed nets removed, the guides kept"
+write_db $out_dir/placed.odb
+write_timing_summary $report_root [list \
   "$before slew_cap_misses $slew_before" \
   "$after_swaps" \
-  "$after slew_cap_misses $slew_after" \
-  "eco_vt_swaps [llength $swaps] eco_delay_cells [llength $added] eco_nets_routed [dict size $dirty] drc_violations $violations hold_endpoints_under_margin [llength $left_after]"]
+  "eco_vt_swaps [llength $swaps] eco_delay_cells [llength $added] eco_nets_with_new_pins [dict size $dirty] eco_nets_unrouted $removed"]
