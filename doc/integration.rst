@@ -1,48 +1,16 @@
 Nilgiri-ITIC integration notes
 ==============================
 
-Nilgiri-ITIC is delivered to the chip as one hard block, ``nilgiri_itic``, with a die of 254.880 x 170.640 um and the core 2.16 um inside it on every side. It has one clock, ``clk``, signal pins on the north, east and south edges, and its supply pins on M9. The figures below come from the runs that each names: release 1.0 (runs R5 to R7) and release 1.1 (run R8, which changed only global route, detailed route, the ECO and the views). The release that is handed off is 1.2 (README, release table), built by run R13 on the same RTL, floorplan, pins and power grid; the table that follows gives its figures where its record has them, and those take the place of the older figures below. Release 1.2's port timing of the views, scan-enable report and scan-chain ranges were not read out of its build. The RTL of c775e8f, not yet signed off, changes the layout again (README, section "Status").
+Nilgiri-ITIC is delivered to the chip as one hard block, ``nilgiri_itic``, with a die of 254.880 x 170.640 um and the core 2.16 um inside it on every side. It has one clock, ``clk``, signal pins on the north, east and south edges, and its supply pins on M9. These notes describe release 1.3, the release that is handed off (README, release table), with the RTL of c775e8f. Every figure below comes from its layout: run R16, ``make signoff`` from a fresh clone of 05059ae on run R15's build, for the ECO, the leakage recovery, the final layout, the views and sign-off, and run R15, ``make signoff`` from a fresh clone of 72dbd74 on an empty build folder, for the stages up to detailed route, unless another run is named. The floorplan and power grid place the pins and straps on the outline frozen at RTL freeze, so they are those of every run since R5, and were read again on R15's power-grid database.
 
-Release 1.2 is signed off: run V3, ``signoff run --release`` on run R13's build, gave SIGNOFF PASS with 29 checks passed.
-
-.. list-table:: Release 1.2 (run R13's record) against release 1.1 (run R8)
-   :header-rows: 1
-   :widths: 52 24 24
-
-   * - figure
-     - release 1.2, run R13
-     - release 1.1, run R8
-   * - mean clock arrival over the register clock pins at SS, extracted (sign-off); the insertion delay that the chip should take at SS
-     - 385.6 ps
-     - 407.3 ps
-   * - spread of the arrivals over register and SRAM clock pins at SS, TT and FF (``make clock-skew``)
-     - 48.3, 36.4 and 32.5 ps
-     - 54.3, 43.6 and 39.4 ps
-   * - registers on port paths, spread about the mean at SS (sign-off, limit 50 ps)
-     - 23.6 ps
-     - 21.9 ps
-   * - clock-pin slew at TT (sign-off, limit 60 ps)
-     - 36.5 ps
-     - 42.4 ps
-   * - setup at SS and hold at FF inside the block (sign-off)
-     - +15.1 and +11.4 ps
-     - +15.2 and +10.3 ps
-   * - shift-mode setup at SS (sign-off, a ``scan_en`` path)
-     - +3,088.8 ps
-     - +3,110.8 ps
-   * - power at TT on the workload run (sign-off)
-     - 79.8 mW
-     - 81.2 mW
-   * - static IR drop on VDD and VSS (sign-off)
-     - 1.05% and 0.99%
-     - 1.05% and 0.99% (run R6)
+Release 1.3's layout is signed off: run R16's sign-off gave SIGNOFF PASS with 28 checks passed.
 
 Pins
 ----
 
 All signal pins are placed on the die edge, 0.4 um deep and 24 nm wide. The ``rb_*`` and south pins are drawn on M5. The ``sd_*`` pins are drawn on M4 along the M4 tracks, because the router found no access point on the M4 stubs of the floorplan. Positions are pin centres, along x on the north and south edges and along y on the east edge. No pin is placed on the west edge.
 
-.. list-table:: Signal pins, runs R5 and R6
+.. list-table:: Signal pins, run R15 (the same since run R5)
    :header-rows: 1
    :widths: 9 7 44 22 18
 
@@ -84,7 +52,7 @@ Supply
 
 The supply pins are the M9 straps of the block's grid, 12 for VDD and 12 for VSS. Each runs the height of the core, so the chip's M9 straps must land on them. Below M9 the block has its own M8 straps, M7 straps every 4.32 um, an M5 and M6 grid with macro grids over the SRAMs, and M1 and M2 rails.
 
-.. list-table:: M8 and M9 straps, runs R5 and R6
+.. list-table:: M8 and M9 straps, run R15 (the same since run R5)
    :header-rows: 1
    :widths: 8 8 12 10 36 26
 
@@ -119,19 +87,19 @@ The supply pins are the M9 straps of the block's grid, 12 for VDD and 12 for VSS
      - y = 14.16 + 21.6 k, k = 0 to 7
      - x 7.59 to 253.36
 
-Sign-off's static drop analysis of run R6 feeds each net at its 12 M9 pin shapes as ideal supplies. It found 1.05% (7.37 mV) on VDD at ``u_dec_b1`` and 0.99% (6.93 mV) on VSS at ``u_dec_a0``, against the limit of 3%, the same as in run R5. The drop of the chip's own grid up to the M9 pins comes on top. The power check of the same run gives 81.0 mW at TT on the workload run, of which 46.4 mW is in the nine macros. The macros' power is only what the fakeram Liberty views and the sign-off configuration state, and the configuration gives 3.0 mW for each sample memory (``fakeram_256x128``), 3.0 mW for the tap memory (``fakeram7_64x256``) and 1.5 mW for each decision memory (``fakeram7_256x34``). The power and the drop are therefore estimates.
+Sign-off's static drop analysis of run R16 feeds each net at its 12 M9 pin shapes as ideal supplies. It found 1.05% (7.37 mV) on VDD at ``u_dec_b1`` and 0.99% (6.96 mV) on VSS at ``u_dec_a0``, against the limit of 3%. The drop of the chip's own grid up to the M9 pins comes on top. The power check of the same run gives 79.99 mW at TT on the workload run, of which 46.4 mW is in the nine macros. The macros' power is only what the fakeram Liberty views and the sign-off configuration state, and the configuration gives 3.0 mW for each sample memory (``fakeram_256x128``), 3.0 mW for the tap memory (``fakeram7_64x256``) and 1.5 mW for each decision memory (``fakeram7_256x34``). The power and the drop are therefore estimates.
 
 Routing over the block
 ----------------------
 
-The abstract obstructs M1 to M9 over the whole block from x = 2.16 um to the east edge, for the full height, so no chip wire can cross the block on any routing layer. The block's signals route on M2 to M7 and its supply reaches M9. The 2.16 um strip along the west edge is left open in the abstract, and the final layout of run R6 has no routed or supply shape in it. The placement blockages inside the core (the soft strips beside the macro pins) are the block's own and do not appear in the abstract.
+The abstract obstructs M1 to M9 over the whole block from x = 2.16 um to the east edge, for the full height, so no chip wire can cross the block on any routing layer. The block's signals route on M2 to M7 and its supply reaches M9. The 2.16 um strip along the west edge is left open in the abstract, and ``make abstract-lef`` found no routed or supply shape of run R16's final layout in it. The placement blockages inside the core (the soft strips beside the macro pins) are the block's own and do not appear in the abstract.
 
 Clock
 -----
 
-``clk`` enters at the south edge and drives a tree of ``BUFx12`` buffers, mostly on M5, with every SRAM clocked from a free-running leaf. The tree stage balances it to within 40 ps at SS on estimated parasitics, and the global-route stage balances it again on the global routes, because the leaf nets route on M2 and M3 with the signals (run R6's record on clock routing). The pin load is 9.48 fF in the SS view and 9.63 fF in the FF view. The port budgets count from the mean arrival at the registers, so the chip should treat that mean as the block's insertion delay.
+``clk`` enters at the south edge and drives a tree of ``BUFx12`` buffers, mostly on M5, with every SRAM clocked from a free-running leaf. The tree stage balances it to within 40 ps at SS on estimated parasitics, and the global-route stage balances it again on the global routes, because the leaf nets route on M2 and M3 with the signals (run R6's record on clock routing). The pin load is 11.75 fF in the SS view and 12.21 fF in the FF view. The port budgets count from the mean arrival at the registers, so the chip should treat that mean as the block's insertion delay.
 
-.. list-table:: Clock insertion delay from the ``clk`` pin, ps, run R8
+.. list-table:: Clock insertion delay from the ``clk`` pin, ps, runs R15 and R16
    :header-rows: 1
    :widths: 46 18 18 18
 
@@ -139,31 +107,31 @@ Clock
      - SS
      - TT
      - FF
-   * - mean arrival over the register clock pins, final layout, extracted (sign-off)
-     - 407.3
-     - 297.4
-     - 234.8
-   * - earliest to latest arrival over register and SRAM clock pins, final layout, extracted (``make clock-skew``)
-     - 383.3 to 437.6
-     - 279.8 to 323.3
-     - 219.0 to 258.4
-   * - mean arrival after the tree, estimated parasitics (tree stage)
-     - 397.0
-     - 288.5
-     - 227.4
-   * - mean arrival after global route, global-route parasitics (global-route stage, SS and FF only)
-     - 447.4
+   * - mean arrival over the register clock pins, final layout, extracted (sign-off, R16)
+     - 387.2
+     - 284.0
+     - 226.0
+   * - earliest to latest arrival over register and SRAM clock pins, final layout, extracted (``make clock-skew``, R16)
+     - 366.2 to 410.9
+     - 269.1 to 302.8
+     - 210.8 to 247.5
+   * - mean arrival after the tree, estimated parasitics (tree stage, R15)
+     - 411.0
+     - 300.7
+     - 239.0
+   * - mean arrival after global route, global-route parasitics (global-route stage, R15, SS and FF only)
+     - 422.1
      - not computed
-     - 255.6
+     - 242.7
 
-The spread in the second row is 54.3 ps at SS, 43.6 ps at TT and 39.4 ps at FF, within the skew limit of 80 ps (47.6, 38.2 and 34.9 ps in run R7). The global-route estimate of the insertion delay is about 40 ps above the extracted figure at SS, so the chip should take the extracted rows. The clock-tree path inside the timing views (349.6 to 413.8 ps at SS and 206.1 to 249.3 ps at FF in run R6) was not read out of run R8's views.
+The spread in the second row is 44.7 ps at SS, 33.8 ps at TT and 36.7 ps at FF, within the skew limit of 80 ps. The global-route estimate of the insertion delay is about 35 ps above the extracted figure at SS, so the chip should take the extracted rows. The clock-tree path inside the timing views was not read out of run R16's views.
 
-In run R8 the registers on port paths lie within 21.9 ps of the mean at SS, 17.2 ps at TT and 16.2 ps at FF, against sign-off's limit of 50 ps.
+In run R16 the registers on port paths lie within 19.9 ps of the mean at SS, 18.8 ps at TT and 20.9 ps at FF, against sign-off's limit of 50 ps.
 
 Port timing
 -----------
 
-The port budgets are those of the block specification, section "Clocks, reset and test" (table "Timing budgets"). Each is an input or output delay counted from the mean clock arrival at the block's registers, with the ``BUFx4`` driver and 10 fF load of that table. In the constraints the mean is represented by the register whose arrival is nearest it at every corner, which in run R6 is ``u_track_b.g_lane2.u_lane2.magnitude_high[45]`` (``u_track_a.u_lane0.taps_q[58]`` in run R5). The flat timing counts each budget from that register's late, derated arrival for setup and from its early one for hold.
+The port budgets are those of the block specification, section "Clocks, reset and test" (table "Timing budgets"). Each is an input or output delay counted from the mean clock arrival at the block's registers, with the ``BUFx4`` driver and 10 fF load of that table. In the constraints the mean is represented by the register whose arrival is nearest it at every corner, which in run R16 is ``u_seq.entry[101]`` at SS and ``u_track_a.u_lms.total[104]`` at FF. The flat timing counts each budget from that register's late, derated arrival for setup and from its early one for hold.
 
 The SS and FF Liberty views give every input a setup and hold arc and every output a clock-to-output table, all counted from the ``clk`` pin with the insertion delay included, together with the clock-tree path of the table above. The views must be timed with the clock propagated. With an ideal clock, OpenSTA subtracts the model's clock-tree path from the setup requirement of the inputs and reports a miss that is not real.
 
@@ -198,9 +166,9 @@ Every input pin carries the capacitance of its port net, pins and wire, and a ma
 
 ``make view-budgets`` times the views in OpenSTA, one corner a session, with a top netlist of one ``nilgiri_itic`` instance, the clock propagated, the 30 ps and 8 ps uncertainties, the driver and load above and the derates that each view's comment states. Each budget is counted from the reference register's late arrival for setup and its early arrival for hold, as the flat timing counts it. The flat timing is the project's own session of the corner: the final database, the views stage's extraction of that corner, the functional constraints with their 5% derates and the clock propagated. For every port group at SS and FF the check prints the worst setup and hold slack of the view and of the flat timing and the difference. It fails where a group misses its budget, where a view reads more than 1 ps of slack over the flat timing, where an input pin lacks its capacitance or maximum transition or an output its maximum capacitance, and where a view's comment does not name the annotation.
 
-On run R8's views the comments give an early derate of 0.904 for the SS view and a late derate of 1.096 for the FF view. With those, ``make view-budgets`` gave the figures below, the view's slack against the flat timing's (the difference in brackets where it is not zero). No view reads more slack than the flat timing, and every group meets its budget.
+On run R16's views the comments give an early derate of 0.902 for the SS view and a late derate of 1.101 for the FF view. With those, ``make view-budgets`` gave the figures below, the view's slack against the flat timing's (the difference in brackets where it is not zero). No view reads more slack than the flat timing, and every group meets its budget.
 
-.. list-table:: Worst slack of the timing views against the port budgets, ps, run R8
+.. list-table:: Worst slack of the timing views against the port budgets, ps, run R16
    :header-rows: 1
    :widths: 28 10 16 16 15 15
 
@@ -212,50 +180,48 @@ On run R8's views the comments give an early derate of 0.904 for the SS view and
      - hold, FF
    * - ``rb_valid``, ``rb_data``
      - 650 in
-     - 33.6
-     - 71.6
-     - 186.1
-     - 26.8
+     - 14.6
+     - 80.9
+     - 178.0
+     - 32.7
    * - ``rb_ready``
      - 650 out
-     - 73.2
-     - 199.8 (-6.9)
-     - 171.5 (-4.2)
-     - 114.3
+     - 24.6
+     - 243.6 (-7.7)
+     - 150.7 (-5.3)
+     - 132.5
    * - ``sd_ready``
      - 400 in
-     - 69.9
-     - 63.8
-     - 284.3
-     - 21.5
+     - 17.8
+     - 103.3
+     - 247.4
+     - 33.0
    * - ``sd_valid``, ``sd_data``, ``sd_abort``
      - 450 out
-     - 245.3
-     - 110.2 (-2.3)
-     - 374.6 (-4.3)
-     - 56.3
+     - 184.9
+     - 146.6 (-2.0)
+     - 350.3 (-5.9)
+     - 74.4
    * - ``rst_n``
      - 500 in
-     - 180.9
-     - 31.4
-     - 316.1
-     - 20.1
+     - 170.8
+     - 76.3
+     - 303.9
+     - 38.8
    * - ``scan_in``
      - 500 in
-     - 186.2
-     - 46.4
-     - 326.2
-     - 18.2
+     - 85.2
+     - 81.6
+     - 285.0
+     - 24.1
    * - ``scan_out``
      - 500 out
-     - 239.9
-     - 94.8 (-3.3)
-     - 345.1 (-3.3)
-     - 40.1
+     - 152.6
+     - 125.8 (-2.5)
+     - 314.4 (-3.7)
+     - 52.0
 
-The budgets are counted from the reference register's arrival, 366.9 ps early and 426.3 ps late at SS and 220.2 ps early and 251.9 ps late at FF, where the mean register arrival is 407.3 ps at SS and 234.8 ps at FF. The input setup slack at SS is lower than release 1.0's check gave (below), because the flat timing counts from the late, derated arrival, where that check counted from the mean without derate.
-
-The views of runs R6 and R7 (release 1.0) were written before the annotation. They carry no derate and no pin limits, and their check counted the budgets from the mean arrival without derate. At ``rb_ready`` at SS they read 11.9 ps more setup slack than the flat timing (94.4 ps in the view against 82.5 ps flat), and the other ports were not compared. Their worst slack against the budgets was 79.2 ps for setup at SS (``rb_valid``, ``rb_data``) and 39.6 ps for hold at FF (``scan_in``).
+The budgets are counted from the reference register's arrival, 366.5 ps early and 423.2 ps late at SS and 215.9 ps early and 247.3 ps late at FF, where the mean register arrival is 387.2 ps at SS and 226.0 ps at FF. The flat timing counts from the late, derated arrival for setup and the early one for hold.
 
 The views have no arc for ``scan_en``, because the functional constraints hold it low.
 
@@ -271,7 +237,7 @@ Scan
 
 Every flop is a scan flop, in 16 chains from ``scan_in[i]`` to ``scan_out[i]``. The chains are stitched after placement and do not exist in the RTL, where ``scan_out`` is tied low. The flops are cut into 16 groups of equal count from west to east, and chain i takes the i-th group, so each chain starts and ends at the south edge below its own strip. Once the clock tree is built, each chain is stitched again in a new order: it keeps its flops and its ports, and the flops on one leaf clock net follow one another, with the order inside and between those groups chosen for short wire. The order of the flops in a chain is therefore that of the final netlist, and the test program must take it from there.
 
-.. list-table:: Scan chains of the final netlist, runs R5 and R6
+.. list-table:: Scan chains of the final netlist, run R16 (``make scan-chains``, x of the flops' centres)
    :header-rows: 1
    :widths: 12 14 30 12 14 30
 
@@ -283,72 +249,72 @@ Every flop is a scan flop, in 16 chains from ``scan_in[i]`` to ``scan_out[i]``. 
      - flops lie in x, um
    * - 0
      - 929
-     - 2.3 to 29.0
+     - 2.9 to 28.5
      - 8
      - 929
-     - 142.1 to 152.8
+     - 142.6 to 152.7
    * - 1
      - 929
-     - 29.1 to 45.8
+     - 28.6 to 45.3
      - 9
      - 930
-     - 152.8 to 164.3
+     - 152.8 to 166.1
    * - 2
      - 930
-     - 45.5 to 63.1
+     - 45.5 to 63.2
      - 10
      - 929
-     - 164.3 to 180.4
+     - 166.1 to 181.8
    * - 3
      - 929
-     - 63.1 to 77.2
+     - 63.2 to 77.0
      - 11
      - 930
-     - 180.0 to 193.1
+     - 181.7 to 193.3
    * - 4
      - 930
-     - 77.2 to 94.8
+     - 76.8 to 93.7
      - 12
      - 929
-     - 192.8 to 212.4
+     - 193.3 to 211.7
    * - 5
      - 929
-     - 94.7 to 107.6
+     - 93.7 to 106.4
      - 13
      - 930
-     - 211.9 to 224.1
+     - 211.3 to 224.0
    * - 6
      - 930
-     - 107.6 to 124.3
+     - 105.9 to 119.7
      - 14
      - 929
-     - 223.9 to 231.6
+     - 224.0 to 231.8
    * - 7
      - 929
-     - 124.0 to 142.2
+     - 119.7 to 142.6
      - 15
      - 930
-     - 231.6 to 251.2
+     - 231.8 to 251.9
 
 The 16 chains hold 14,871 flops. The scan flops store the inverse of their scan input, so a chain of odd length (929) returns its pattern inverted and a chain of even length (930) returns it unchanged.
 
-The chains shift at a period of 10 ns with ``scan_en`` high, and every clock gate passes the clock while ``scan_en`` is high. On the final netlist of run R7, ``make scan-shift-final`` shifted an independent pattern through each chain for 1,924 cycles at 10 ns and found all 16 chains at the lengths above. Sign-off timed the shift mode on run R8's layout at +3,110.8 ps setup at SS (on a ``scan_en`` path to an SE pin) and +10.3 ps hold at FF (R7: +3,080 ps and +3.0 ps).
+The chains shift at a period of 10 ns with ``scan_en`` high, and every clock gate passes the clock while ``scan_en`` is high. On the final netlist of run R16, ``make scan-shift-final`` shifted an independent pattern through each chain for 1,924 cycles at 10 ns and found all 16 chains at the lengths above. Sign-off timed the shift mode on run R16's layout at +3,535.7 ps setup at SS (on a ``scan_en`` path to an SE pin) and +12.4 ps hold at FF.
 
-``scan_en`` is timed in the shift mode against its port budget (input delay up to 4,000 ps after the mean clock arrival, at the 10 ns shift period). It reaches 14,871 SE pins and the 139 clock gates' test enables through its port buffer, hold buffers and a buffer tree that repair builds, 274 buffers in all. On run R7's final layout at SS, ``make scan-en-report`` gives the same lines as on R6's:
+``scan_en`` is timed in the shift mode against its port budget (input delay up to 4,000 ps after the mean clock arrival, at the 10 ns shift period). It reaches 14,871 SE pins and the 139 clock gates' test enables through its port buffer, hold buffers and a buffer tree that repair builds, 291 buffers in all. On run R16's final layout at SS, ``make scan-en-report`` gives:
 
 .. code-block:: text
 
-   scan_en: 15010 enable pins, 274 buffers; latest arrival 2761.9 ps after the port at SS, at u_track_a.u_lane1.z_history[81]$_DFF_P_/SE
-   scan_en: worst slew 246.7 ps at SS over 15284 tree pins, at u_track_a.u_lms.total[105]$_DFF_P_/SE
+   scan_en: 15010 enable pins, 291 buffers; latest arrival 2279.4 ps after the port at SS, at u_pack.rb_data_q[34]$_DFF_P_/SE
+   scan_en: worst slew 279.7 ps at SS over 15301 tree pins, at u_track_a.u_lane0.branch[67]$_SDFF_PN0_/SE
 
-So the scan enable settles within 2.8 ns of its port at SS. The shift constraints give its input 4,000 ps after the mean clock arrival, and sign-off's shift-mode setup slack on its paths is the margin left within the 10 ns shift period. No mode times a change of ``scan_en`` against the 1 ns functional period.
+So the scan enable settles within 2.3 ns of its port at SS. The shift constraints give its input 4,000 ps after the mean clock arrival, and sign-off's shift-mode setup slack on its paths is the margin left within the 10 ns shift period. No mode times a change of ``scan_en`` against the 1 ns functional period.
 
 Hand-off views
 --------------
 
 Every view is built from the final database of the finish stage, ``build/final/nilgiri_itic.odb``. The finish stage (``flow/finish.tcl``, ``make final``) writes the GDS and the netlists. The views stage (``flow/views.tcl``, ``make views``) runs one OpenROAD session per corner, selected by ``VIEW_CORNER``, because with several corners loaded the fast view takes the slow clock-to-output. Each session extracts the layout with the platform's one rule set, writes its SPEF and Liberty view and annotates the view with ``flow/annotate_view.tcl`` (see Port timing), and the SS session also writes the abstract and the SDC.
 
-.. list-table:: Views of run R6
+.. list-table:: Views of run R16
    :header-rows: 1
    :widths: 16 22 31 31
 
@@ -359,7 +325,7 @@ Every view is built from the final database of the finish stage, ``build/final/n
    * - GDS
      - ``final/nilgiri_itic.gds``
      - finish stage, KLayout streaming the finish stage's DEF with the cell layouts. The SRAMs stay empty cells.
-     - sign-off ``drc`` (258 rules on 94 of the die's 468 windows, with the 45,838 markers of 17 rules that stock blocks also break not judged) and ``lvs`` (wires and cells against the database, metal traced to the cell pins, no device extraction because ASAP7 has no LVS deck)
+     - sign-off ``drc`` (258 rules on 94 of the die's 468 windows, with the 46,024 markers of 16 rules that stock blocks also break not judged) and ``lvs`` (wires and cells against the database, metal traced to the cell pins, no device extraction because ASAP7 has no LVS deck)
    * - abstract LEF
      - ``views/nilgiri_itic.lef``
      - views stage, SS session, ``write_abstract_lef -bloat_occupied_layers``
@@ -389,11 +355,11 @@ Every view is built from the final database of the finish stage, ``build/final/n
      - views stage, a session of its own for each corner with that corner's libraries and extraction, ``write_sdc`` after the shift constraints are read on the final layout
      - as the functional SDCs
 
-The reference register of the port budgets is chosen by its clock arrival, which differs between the corners, so each corner has its own hand-off SDC. The chip must time SS with the SS file and FF with the FF file. A single SDC written at SS gave port slack at FF 2.6 to 3.1 ps away from the block's own timing on run R8's layout.
+The reference register of the port budgets is chosen by its clock arrival, which differs between the corners, so each corner has its own hand-off SDC. The chip must time SS with the SS file and FF with the FF file.
 
 The shift constraints leave ``scan_en`` free and time it against its port budget at the 10 ns shift period, so the shift SDC carries its input delay. No TT Liberty view is written.
 
-The fakeram views are typical only. No port arc of the Liberty views passes through an SRAM, since every input meets a register and every output comes from one. The internal slack behind the arcs (+15.2 ps setup and +10.3 ps hold in the flow's timing of run R8's layout), the SRAMs' minimum-period checks, the power and the IR drop all rest on the typical-only views and are estimates. The GDS carries no SRAM layout, so the chip's GDS must supply the macros' own.
+The fakeram views are typical only. No port arc of the Liberty views passes through an SRAM, since every input meets a register and every output comes from one. The internal slack behind the arcs (+15.0 ps setup and +12.4 ps hold in sign-off's timing of run R16's layout), the SRAMs' minimum-period checks, the power and the IR drop all rest on the typical-only views and are estimates. The GDS carries no SRAM layout, so the chip's GDS must supply the macros' own.
 
 Open items
 ----------
@@ -401,4 +367,4 @@ Open items
 - The abstract, the Liberty views, the SPEF and the hand-off SDCs are not read by sign-off. The project's checks compare them with the final layout (``make abstract-lef``, ``spef-nets``, ``handoff-sdc`` and ``view-budgets``).
 - There is no TT Liberty view. The specification asks for SS and FF.
 - The clock-to-output arcs of each view are exact for its own check, and its other check needs the wider cell-delay derate that the view's comment gives (see Port timing).
-- The block keeps +10.3 ps of hold at FF on run R8's layout, timed on the block alone from its ``clk`` pin. Flat timing at the chip read hold 4 to 6 ps worse inside blocks of this kind, so the chip should still time the block flat for hold at FF.
+- The block keeps +12.4 ps of hold at FF on run R16's layout, timed on the block alone from its ``clk`` pin. Flat timing at the chip read hold 4 to 6 ps worse inside blocks of this kind, so the chip should still time the block flat for hold at FF.

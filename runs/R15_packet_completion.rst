@@ -73,10 +73,11 @@ fault that the estimate-correlation row of signoff/pending describes.
 The ECO's delay-cell repair, which no earlier run had needed on the block, ran here for the first time on the block's
 own layout: one HB1xp67 at an SRAM data input. Its incremental route failed. The detailed route of the full stage had
 ended with 0 markers, and the ECO changed two nets' wires and 89 cells' threshold flavours, yet the router's first
-pass over the die found 2,196 violations. The cause was not traced in this run. One reading, not checked, is that the
-swapped masters' pin shapes do not match the access points of the wires that the first route left, which the sign-off
-checks of R13 (after 28,957 swaps with no new route) would not see. The flow's ECO has no recovery from DRT-1231: it
-neither destroys the wires of the nets whose pins lose their access nor routes again.
+pass over the die found 2,196 violations. The cause was not traced in this run. The swapped masters' geometry is not
+it: the platform's LEFs of ``SDFHx1`` in RVT, LVT and SLVT differ only in their threshold implant layers, with the
+same pins and obstructions. The flow's ECO had no recovery from DRT-1231: it neither destroyed the wires of the nets
+whose pins lost their access nor routed again. Run R16 continues this build with an ECO that routes again from the
+guides (record runs/R16_eco_reroute.rst).
 
 Next steps: rerun the ECO stage from R15's route database with the nets named by DRT-1231 (or every net on a swapped
 or added cell) destroyed before the incremental route, or route the delay cells' nets before the threshold swaps;

@@ -274,6 +274,17 @@ Placed timing is at SS with ideal clocks, 5% derates and 30 ps of setup uncertai
      - 0 router markers after detailed route
      - 41,673
      - R15_packet_completion
+   * - R16
+     - c775e8f, flow 05059ae (the ECO routes again from the guides)
+     - ``make signoff`` from a fresh clone on R15's build (stages to detailed route R15's); SIGNOFF PASS, 28 checks
+     - 98,176 at synthesis, 101,914 final
+     - +15.0 (sign-off); +9.7 on the ECO's route before its second swaps
+     - 0.0
+     - +12.4 ps (sign-off, worst corner)
+     - none (R15's global route)
+     - 0 router markers after the ECO's detailed route
+     - 41,673
+     - R16_eco_reroute
    * - C1, C2, C3, C4
      - a033aa2, flow 3cb81bb, 06a07ec, a8110ef and 3689c5c
      - CI placement, neither timing-driven nor routability-driven (``make ci``; C4 at six threads a job, 19 min 54 s)

@@ -2,13 +2,15 @@
 
 Nilgiri-ITIC is the inter-track interference canceller and retry detector of a hard-drive controller SoC. It takes a window of 8,448 equalized 6-bit samples from each of two adjacent re-read tracks, detects each track with an 8-state Viterbi detector on a programmable 4-tap target, then three more times after cancelling the crosstalk estimated from the other track's decisions, with block-LMS adaptation of the 10-tap crosstalk responses, and returns the cancelled samples and a status beat to the soft detector. It is one flat level, `nilgiri_itic`, on ASAP7 at 1.0 GHz at the SS corner (0.63 V, 100 C), with three detector lanes per track and nine SRAM macros.
 
-![routed layout](runs/layout_R13.png)
+![routed layout](runs/layout_R16.png)
 
-The routed and filled design of run R13 (release 1.2, RTL a033aa2), drawn by `scripts/layout_png.py` from the finish stage's DEF. The sample memories stand in the north corners, the four decision memories on the centre line, and the tap memory at the south edge. The die is 254.880 x 170.640 um.
+The routed and filled design of run R16 (release 1.3, RTL c775e8f), drawn by `scripts/layout_png.py` from the finish stage's DEF. The sample memories stand in the north corners, the four decision memories on the centre line, and the tap memory at the south edge. The die is 254.880 x 170.640 um.
 
 ## Status
 
-The repository's RTL is that of c775e8f, which is not yet signed off. In it a window and a tap read finish, and a window saves its taps, only once the last output beat has transferred on `sd_data` (interface specification, sections "Packet decoder" and "Reset"); in the RTL of a033aa2, which every release below carries, a reset could let through a tap write queued behind a tap-read response that `sd_ready` held, or the tap save of a window whose status beat it cut. The window takes 13,713 cycles at `LANES` = 3 and 19,345 at `LANES` = 2 (`make sim`, `make sim-lanes2`), four more than before. The floorplan keeps the core frozen with a033aa2's outline. Run R15 (record runs/R15_packet_completion.rst), one `make signoff` from a fresh clone of 72dbd74 on an empty build folder, routed the new netlist with 0 markers, and the ECO's threshold swaps took setup at SS from -52.6 to +15.8 ps, but the ECO's incremental route of its one delay cell stopped on DRT-1231 (a flop's SI pin without an access point), so the run gave no sign-off verdict. Until a run signs it off, release 1.2 below is the last signed-off release, with the fault above.
+Release 1.3 is signed off at its targets, with the RTL of c775e8f: a window and a tap read finish, and a window saves its taps, only once the last output beat has transferred on `sd_data` (interface specification, sections "Packet decoder" and "Reset"). Releases 1.0 to 1.2 carry the RTL of a033aa2, in which a reset could let through a tap write queued behind a tap-read response that `sd_ready` held, or the tap save of a window whose status beat it cut. The window takes 13,713 cycles at `LANES` = 3 and 19,345 at `LANES` = 2 (`make sim`, `make sim-lanes2`). The floorplan keeps the core frozen with a033aa2's outline.
+
+Run R15 (record runs/R15_packet_completion.rst), one `make signoff` from a fresh clone of 72dbd74 on an empty build folder, built the new netlist through detailed route with 0 markers and stopped in the ECO, whose incremental detailed route of its one delay cell ended on DRT-1231. From 05059ae on, the ECO routes the block again in detail from the global-route guides wherever it adds a delay cell, and times that route again with threshold swaps. Run R16 (record runs/R16_eco_reroute.rst), `make signoff` from a fresh clone of 05059ae on R15's build (the stages up to detailed route did not run again, since their inputs were equal), gave SIGNOFF PASS with 28 checks passed: setup +15.0 ps at SS, hold +12.4 ps at FF, skew at most 44.7 ps, clock-pin slew 39.6 ps at TT, 101,914 cells, SLVT 0.94%. Every project check and failing case passed beside it except `estimate-correlation`, which misses its clock-arrival, setup-move and hold-move targets and stands in signoff/pending. A `make signoff` of 05059ae on an empty build folder did not run; R16's stages up to detailed route are R15's, built from an empty folder by 72dbd74's scripts, and 05059ae changes only the ECO.
 
 Run R8 (record runs/R8_hold_margin.rst) built release 1.1 on an empty build folder. Its closing `make signoff`, from a fresh clone of commit 510b867 on that build, gave SIGNOFF PASS with 28 checks passed, and every project check and failing case passed beside it. The block keeps 10 ps of hold at every corner in both modes (+10.3 ps at FF, +19.2 at TT, +21.9 at SS) and 15 ps of setup at SS (+15.2 ps), and its views carry their derates and pin limits and are checked against the final layout. Run V2 (record runs/V2_release.rst) signed off release 1.1, commit 0053036, with `signoff run --release`: SIGNOFF PASS with 29 checks passed, `record` among them, and nothing open. Release 1.0 (runs R7 and V1) stays as it was signed off.
 
@@ -28,39 +30,39 @@ Between 6b5435f and 98266f7 only documents, run records and project checks chang
 
 ## Targets
 
-Every figure is release 1.2's, from run R13 (`make signoff` of 51969be on an empty build folder) and run R14 (`make signoff` of 48914a4 on R13's build), record runs/R13_make_signoff.rst, unless the row names another run; the sign-off figures are in runs/signoff.csv. Release 1.1's figures are in runs/R8_hold_margin.rst and release 1.0's in runs/R7_make_signoff.rst.
+Every figure is release 1.3's, from run R16 (`make signoff` of 05059ae on R15's build, record runs/R16_eco_reroute.rst) and, for the stages up to detailed route, run R15 (`make signoff` of 72dbd74 on an empty build folder, record runs/R15_packet_completion.rst), unless the row names another run; the sign-off figures are in runs/signoff.csv. Release 1.2's figures are in runs/R13_make_signoff.rst, release 1.1's in runs/R8_hold_margin.rst and release 1.0's in runs/R7_make_signoff.rst.
 
 | target | limit | measured | run, commit |
 |---|---|---|---|
-| full `signoff run` | SIGNOFF PASS | SIGNOFF PASS, 28 checks passed; the project's checks and their failing cases pass, except `estimate-correlation` (open, in signoff/pending) | R14, 48914a4 (stages of R13, 51969be) |
-| window cycles (bench `workload`) | at most 14,100 | 13,709 | R14 sign-off `bench` |
-| die area (goal of the locked limits) | at most 43,493 um2 | 43,492.7 um2 (die 254.880 x 170.640 um, core 250.560 x 166.320 um) | R13 |
-| setup slack, sign-off, SS, TT and FF, both modes | at least 0; release 1.2 keeps 15 ps at SS | +15.1 ps at SS (`func`), +121.7 at TT, +165.2 at FF; `shift` +3,088.8 ps at SS | R14 |
-| hold slack, sign-off, SS, TT and FF, both modes | at least 0; release 1.2 keeps 10 ps | +11.4 ps at FF, +20.3 at TT, +34.9 at SS, the same in both modes, after 36 threshold swaps in the ECO (+5.6 ps before) and the leakage recovery | R14 |
-| `scan_en` in `shift`, sign-off | setup and hold at least 0 | setup +3,088.8 ps at SS (to an SE pin), hold within the mode's +11.4 ps | R14 |
-| clock skew over register and SRAM clock pins, final layout (`make clock-skew`, extracted) | at most 80 ps at SS, TT and FF | 48.3, 36.4 and 32.5 ps | R14 |
-| clock-pin slew at TT (sign-off `clocks`) | at most 60 ps | 36.5 ps at `u_track_b.g_buffer[2].data[8]/CLK`, no pin over 60 | R14 |
-| timing views against the port budgets and the flat timing (`make view-budgets`) | every port group meets its budget; no view reads more than 1 ps over the flat timing | pass at SS and FF | R14 |
-| abstract, SPEF and hand-off SDCs against the final layout (`make abstract-lef`, `spef-nets`, `handoff-sdc`) | equal pins and shapes; every net annotated; slack within 1 ps | pass; 234 pins; 102,379 nets; every mode, corner and port group equal to 0.1 ps | R14 |
-| routed setup slack of `enable` and `taps` at SS (`make group-slack`, extracted) | positive | +20.2 ps and +599.9 ps | R14 |
-| setup and hold after global route | at least 0 | setup +20.4 ps at SS, hold +3.4 ps at FF | R13 |
-| placed setup slack at SS, all groups | at least -50 ps | +35.6 ps, TNS 0 (`enable` +157.1, `taps` +599.4) | R13 |
-| slew and capacitance (sign-off `electrical`) | within the limits | pass, 13 of 13 items; worst slew 309.8 ps at SS, at a hold cell's output (`hold6707/Y`) | R14 |
-| global-route overflow | none | none (4 extra iterations) | R13 |
-| detailed-route markers | none | 0, in 1 h 03 min on 14 threads (36.8 GB peak) | R13 |
-| lvs, drc, routing, IR drop, power | pass | pass; 620,120 um of wire, 1,082,352 vias; 79.8 mW (46.4 mW in the macros); IR drop 1.05% on VDD and 0.99% on VSS | R14 |
-| scan shift through the final netlist | 16 chains | 16 chains of 929 to 930 flops, 14,871 flops (`make scan-shift-final`) | R14 |
-| four-state reset check | no unknown control output | pass (`make xcheck`) | R14 |
-| SLVT share | at most 28% | 1.15% of 101,370 cells after the leakage recovery, 11.08% before (`make vt-share`) | R14 |
-| cells | about 50,000 placed (requirements' estimate), 100,000 (locked limits) | 97,739 at synthesis, 101,370 on the final layout | R13 |
-| hold buffers | at most 6,800 (release 1.2), aiming at 5,433 | 0 at the tree and 5,029 at global route, whose hold margin is 14 ps, and none in the ECO (R8: 4,855 and 8,762) | R13 |
-| starting utilization | 54% | 54.18% | R13 |
-| outline | 3:2, north edge long | core 250.560 x 166.320 um (1.5065:1) | R13 |
-| bench, coverage, mutants | pass; 90% of lines and branches; 85% and 70% of mutants | pass; 99.8% of lines, 99.1% of branches; 28 of 30 and 19 of 20 mutants caught, one proved equivalent, 3 survivors, proved unable to change an output under the conditions that the verification plan states (`make formal`, `make formal-gradient`, at 0bce016) | R14 sign-off |
-| window cycles at `LANES` = 2 (project simulation) | none (2 lanes miss the target) | 19,341 | `make sim-lanes2`, a033aa2 |
+| full `signoff run` | SIGNOFF PASS | SIGNOFF PASS, 28 checks passed; the project's checks and their failing cases pass, except `estimate-correlation` (open, in signoff/pending) | R16, 05059ae (stages to detailed route of R15, 72dbd74) |
+| window cycles (bench `workload`) | at most 14,100 | 13,713 | R16 sign-off `bench` |
+| die area (goal of the locked limits) | at most 43,493 um2 | 43,492.7 um2 (die 254.880 x 170.640 um, core 250.560 x 166.320 um) | R15 |
+| setup slack, sign-off, SS, TT and FF, both modes | at least 0; the block keeps 15 ps at SS | +15.0 ps at SS (`func`), +127.2 at TT, +183.6 at FF; `shift` +3,535.7 ps at SS | R16 |
+| hold slack, sign-off, SS, TT and FF, both modes | at least 0; the block keeps 10 ps | +12.4 ps at FF, +23.4 at TT, +32.1 at SS, the same in both modes, after the ECO's 89 threshold swaps and one delay cell, its route from the guides (+9.1 ps), 10 more swaps and the leakage recovery | R16 |
+| `scan_en` in `shift`, sign-off | setup and hold at least 0 | setup +3,535.7 ps at SS (to an SE pin), hold within the mode's +12.4 ps | R16 |
+| clock skew over register and SRAM clock pins, final layout (`make clock-skew`, extracted) | at most 80 ps at SS, TT and FF | 44.7, 33.8 and 36.7 ps | R16 |
+| clock-pin slew at TT (sign-off `clocks`) | at most 60 ps | 39.6 ps at `u_track_b.g_buffer[0].data[12]/CLK`, no pin over 60 | R16 |
+| timing views against the port budgets and the flat timing (`make view-budgets`) | every port group meets its budget; no view reads more than 1 ps over the flat timing | pass at SS and FF | R16 |
+| abstract, SPEF and hand-off SDCs against the final layout (`make abstract-lef`, `spef-nets`, `handoff-sdc`) | equal pins and shapes; every net annotated; slack within 1 ps | pass; 234 pins; 102,923 nets; every mode, corner and port group equal to 0.1 ps | R16 |
+| routed setup slack of `enable` and `taps` at SS (`make group-slack`, extracted) | positive | +20.6 ps and +658.5 ps | R16 |
+| setup and hold after global route | at least 0 | setup +23.2 ps at SS; hold -16.0 ps at FF at one SRAM data input that the hold repair left (RSZ-0064), mended by the ECO | R15 |
+| placed setup slack at SS, all groups | at least -50 ps | +13.7 ps, TNS 0 (`enable` +140.7, `taps` +760.3) | R15 |
+| slew and capacitance (sign-off `electrical`) | within the limits | pass, 13 of 13 items; worst slew 319.1 ps at SS, at a hold cell's output (`hold6456/Y`) | R16 |
+| global-route overflow | none | none (3 extra iterations) | R15 |
+| detailed-route markers | none | 0 in the detailed route stage (1 h 18 min on 14 threads, 37.5 GB peak, R15) and 0 in the ECO's route from the guides (1 h 12 min, 37.8 GB, R16) | R15, R16 |
+| lvs, drc, routing, IR drop, power | pass | pass; 629,299 um of wire, 1,092,819 vias; 79.99 mW (46.4 mW in the macros); IR drop 1.05% on VDD and 0.99% on VSS | R16 |
+| scan shift through the final netlist | 16 chains | 16 chains of 929 to 930 flops, 14,871 flops (`make scan-shift-final`) | R16 |
+| four-state reset check | no unknown control output | pass (`make xcheck`) | R16 |
+| SLVT share | at most 28% | 0.94% of 101,914 cells after the leakage recovery, 12.39% before (`make vt-share`, the recovery stage's report) | R16 |
+| cells | about 50,000 placed (requirements' estimate), 100,000 (locked limits) | 98,176 at synthesis, 101,914 on the final layout | R15, R16 |
+| hold buffers | at most 6,800, aiming at 5,433 | 0 at the tree, 5,167 at global route (hold margin 14 ps), 1 delay cell in the ECO | R15, R16 |
+| starting utilization | 54% | 54.36% in the core frozen at RTL freeze | R15 |
+| outline | 3:2, north edge long | core 250.560 x 166.320 um (1.5065:1) | R15 |
+| bench, coverage, mutants | pass; 90% of lines and branches; 85% and 70% of mutants | pass; 99.76% of lines, 99.43% of branches; 28 of 30 and 19 of 20 mutants caught, one proved equivalent, 3 survivors, proved unable to change an output under the conditions that the verification plan states (`make formal`, `make formal-gradient`, at 0bce016) | R16 sign-off |
+| window cycles at `LANES` = 2 (project simulation) | none (2 lanes miss the target) | 19,345 | `make sim-lanes2`, c775e8f |
 | `make ci` time | about 20 minutes | 8 min 27 s from a fresh clone of 37f72b6 on R8's machine (run C5); 19 min 54 s from a fresh clone on R7's (run C4) | C5, 37f72b6; C4, 3689c5c |
 
-The requirements estimate about 50,000 placed cells. `LANES` = 3 is fixed by the throughput target, and the netlist has 97,739 cells at synthesis; the block specification, section "Planned size", gives the breakdown by unit. Run R13's final layout has 101,370 cells, taps, fill and macros aside, after 5,029 hold buffers were inserted (R8: 108,984 cells and 13,617 hold buffers; R7: 100,800 and 5,433). The block is one flat level, so its sign-off timing is already flat, and no hierarchical timing applies.
+The requirements estimate about 50,000 placed cells. `LANES` = 3 is fixed by the throughput target, and the netlist has 98,176 cells at synthesis; the block specification, section "Planned size", gives the breakdown by unit. Run R16's final layout has 101,914 cells, taps, fill and macros aside, with 5,167 hold buffers of global route and one delay cell of the ECO (R13: 101,370 cells and 5,029 hold buffers; R8: 108,984 and 13,617). The block is one flat level, so its sign-off timing is already flat, and no hierarchical timing applies.
 
 ## Closed and open
 
@@ -73,7 +75,7 @@ Closed in runs R13 and R14, for release 1.2 (record runs/R13_make_signoff.rst; r
 
 Closed in run R8:
 
-- Hold margin. Global route repairs hold with 20 ps to spare, set from R7's loss between the estimate and the routed extraction, and the ECO repairs hold to 10 ps and setup to 15 ps on the routed database by threshold swaps, then delay cells whose nets alone are routed again. Hold is +10.3 ps at FF (+3.0 ps in R7). The loss lies in the global-route estimate of the clock tree and data paths against the extraction, at SRAM inputs and scan inputs (record runs/R8_hold_margin.rst).
+- Hold margin. Global route repairs hold with 20 ps to spare, set from R7's loss between the estimate and the routed extraction, and the ECO repairs hold to 10 ps and setup to 15 ps on the routed database by threshold swaps, then delay cells. Hold is +10.3 ps at FF (+3.0 ps in R7). The loss lies in the global-route estimate of the clock tree and data paths against the extraction, at SRAM inputs and scan inputs (record runs/R8_hold_margin.rst).
 - Liberty views. Each view's setup and hold arcs carry the block's derates, its clock-to-output arcs equal the flat timing of its own check, its comment gives the cell-delay derate of the other check, and every pin has its capacitance and limits. `make view-budgets` applies what the chip will apply and finds no port group reading more slack than the flat timing (integration notes, section "Port timing").
 - The abstract, the SPEF and the hand-off SDCs are checked against the final layout by `make abstract-lef`, `spef-nets` and `handoff-sdc`, each with a failing case. The hand-off SDCs are now written for each corner, because a single SS file read FF port slack 2.6 to 3.1 ps off.
 - Release naming. Releases are named by commit in the table above.
@@ -96,23 +98,31 @@ Closed in run R6:
 - Hold buffers on the scan chains. The chains are stitched again by leaf clock net after the tree (record runs/R6_chain_order.rst): hold buffers fell from 11,004 to 5,433 and the final cells from 106,320 to 100,800.
 - Scan-enable timing. The shift mode times `scan_en` against its port budget (record runs/S2_scan_enable.rst), and hold repair now covers its SE pins: shift-mode hold is +3.0 ps at FF, against -24.6 ps on R5's layout.
 
-Open for the RTL of c775e8f:
+Closed in runs R15 and R16, for release 1.3 (records runs/R15_packet_completion.rst and runs/R16_eco_reroute.rst):
 
-- Layout and sign-off of the packet-completion repair. Run R15 stopped in the ECO (record runs/R15_packet_completion.rst): its routed setup at SS was -52.6 ps on the paths from the sequencer's beat counter through the output-beat multiplexer, the ECO's swaps brought it to +15.8 ps, and one SRAM data input took the ECO's first delay cell on the block, whose incremental route left 2,184 violations after two passes over the die and stopped on DRT-1231. The ECO has no recovery from DRT-1231. The integration notes still give release 1.1's and 1.0's figures where they name those runs.
+- Packet completion. The RTL of c775e8f is laid out in the frozen outline and signed off (SIGNOFF PASS, 28 checks), with the reset phases that fail on a033aa2's RTL in the bench.
+- The ECO's route. Its incremental detailed route on the routed database stopped on DRT-1231 in R15, after 2,196 and 2,184 spacing violations over the die; it now routes the block again from the guides in a session of its own (0 markers in 1 h 12 min in R16) and times that route again.
+- The integration notes give release 1.3's figures, from runs R15 and R16.
 
-Open for release 1.2:
+Open for release 1.3:
 
-- Estimate correlation (`make estimate-correlation`), run R13: clock arrival 10.19% off the extraction at SS and 8.75% at FF at the 95th percentile (limit 2%), nearly evenly late by 30 to 40 ps at SS; worst setup moved -43.2 ps from global route to the routed extraction (limit 5 ps), and the ECO restored +16.2 ps by threshold swaps; hold moved +2.2 ps (passes). Three plans were tried: the tree on the signal layers with the fitted values (R8's layout 10.6%, R12 10.44%, R13 10.19%); the tree on M6 and M7 alone with its own capacitance (run R9: detailed route did not converge; the same values on R8's global routes read 3.8%); signals sharing M6 and M7 with the tree (run R10: global route did not end). Rows `project:estimate-correlation:clock` and `:setup` in signoff/pending (keyed `project:`, since signoff reads a row under the design's name as one of its own checks and stops with an error on any other).
-- The release's closing `make signoff` ran on R13's build, not on an empty folder at the release commit (see the status above). Run V3, `signoff run --release` on that build at de1b635, gave SIGNOFF PASS with 29 checks passed.
+- Estimate correlation (`make estimate-correlation`), run R16: clock arrival 10.53% off the extraction at SS and 9.15% at FF at the 95th percentile (limit 2%), late by 34.9 ps on average at SS; worst setup moved -75.8 ps from global route to the detailed route stage's extraction (limit 5 ps) on the beat-counter paths to the packer's staging register, and the ECO restored +15 ps by threshold swaps; hold moved +11.5 ps (limit 5 ps) at the SRAM data input that global route's hold repair had left at -16.0 ps. Three plans were tried in releases 1.1 and 1.2: the tree on the signal layers with the fitted values (R8's layout 10.6%, R12 10.44%, R13 10.19%); the tree on M6 and M7 alone with its own capacitance (run R9: detailed route did not converge; the same values on R8's global routes read 3.8%); signals sharing M6 and M7 with the tree (run R10: global route did not end). Rows `project:estimate-correlation:clock`, `:setup` and `:hold` in signoff/pending (keyed `project:`, since signoff reads a row under the design's name as one of its own checks and stops with an error on any other).
+- The release's closing `make signoff` ran on R15's build from its detailed route on, not on an empty folder at the release commit (see the status above). The check compares global route with the detailed route stage's extraction, not with the ECO's route, whose setup before its second swaps was +9.7 ps.
+- Global route's hold repair does not keep the slew margin: 31 of its HB2xp67 cells came out of R15's detailed route over the 320 ps limit (up to 397.8 ps), and 3 out of R16's ECO route; the ECO's threshold swaps mend them, and the worst slew at sign-off is 319.1 ps.
+
+Open for release 1.2 (kept as handed off; it carries the fault of packet completion):
+
+- Estimate correlation, run R13: clock arrival 10.19% and 8.75%, setup move -43.2 ps (rows of release 1.2's signoff/pending).
+- Its closing `make signoff` ran on R13's build, not on an empty folder at the release commit. Run V3, `signoff run --release` on that build at de1b635, gave SIGNOFF PASS with 29 checks passed.
 
 Open:
 
 - The mutant survivors `lane_select`, `done_a_seen` and `gradient_on` stay in the sign-off mutant figures. Each is proved unable to change an output, `lane_select` and `done_a_seen` by `make formal` and `gradient_on` by `make formal-gradient`. For `done_a_seen` the equal pass-done pulses of the two tracks are proved and the sequencer's step is read from its RTL. The `gradient_on` proof assumes that `adapt` and `pass_num` hold through a pass, which the sequencer's RTL meets (verification plan, section "Mutant survivors").
-- The ECO's delay-cell repair with its incremental route did not run on the block's layout in R8, R12 or R13, because threshold swaps left nothing under either margin. In run R15 it placed one delay cell on the block's layout, and its incremental route failed (DRT-1231, see above).
+- The ECO's delay-cell repair has run on the block's layout once (R15, R16: one delay cell). Its route from the guides costs a full detailed route, about 1 h 12 min, however few cells it adds.
 - Each view is exact for its own check, and its other check needs the wider derate in its comment. There is no TT view.
 - The views, abstract, SPEF and SDCs are checked by the project's checks, not by sign-off.
 - The leaf clock nets are routed as signals, mostly on M2 and M3, under the default rule, by choice (block specification, section "Clocks, reset and test"). The tree is balanced again on the global routes.
-- `duplicates` still pairs `floorplan.tcl` with `check_floorplan.tcl`, `common.tcl` with `place.tcl` and `clock.tcl` with `clock_skew.tcl`. The ECO's setup and hold swap loops are one procedure now.
+- `duplicates` still pairs `floorplan.tcl` with `check_floorplan.tcl`, `common.tcl` with `place.tcl` and `clock.tcl` with `clock_skew.tcl`, and now `eco_route.tcl` with `droute.tcl` (their routing checks, 14 lines). A shared procedure in `routing.tcl` would change the inputs of the detailed route stage and rerun it, so the pair waits for the next run from that stage. The ECO's setup and hold swap loops are one procedure now.
 
 ## Sustained load
 
@@ -171,7 +181,7 @@ The project needs the `signoff` command installed on the build machine: it is th
 
 Runs are pinned to `THREADS` (default 8), and detailed routing to `DROUTE_THREADS` (default 14).
 
-The timing ECO's `ECO_REPAIR` is `hold` by default: endpoints under 10 ps of hold get threshold swaps, which keep the routed wires, and then delay cells, whose nets alone are routed again. `vt` stops after the swaps, and `0` passes the routed database through.
+The timing ECO's `ECO_REPAIR` is `hold` by default: endpoints under 10 ps of hold get threshold swaps, which keep the routed wires, and then delay cells. Where it adds a delay cell, the ECO routes its nets globally, removes every signal wire with the guides kept, routes the block again in detail from those guides in a session of its own (`flow/eco_route.tcl`), extracts it, and times it once more with threshold swaps alone; the routed wires are not patched in place. `vt` stops after the swaps, and `0` passes the routed database through.
 
 ## CI
 
