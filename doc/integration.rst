@@ -3,7 +3,7 @@ Nilgiri-ITIC integration notes
 
 Nilgiri-ITIC is delivered to the chip as one hard block, ``nilgiri_itic``, with a die of 254.880 x 170.640 um and the core 2.16 um inside it on every side. It has one clock, ``clk``, signal pins on the north, east and south edges, and its supply pins on M9. These notes describe release 1.3, the release that is handed off (README, release table), with the RTL of c775e8f. Every figure below comes from its layout: run R16, ``make signoff`` from a fresh clone of 05059ae on run R15's build, for the ECO, the leakage recovery, the final layout, the views and sign-off, and run R15, ``make signoff`` from a fresh clone of 72dbd74 on an empty build folder, for the stages up to detailed route, unless another run is named. The floorplan and power grid place the pins and straps on the outline frozen at RTL freeze, so they are those of every run since R5, and were read again on R15's power-grid database.
 
-Release 1.3's layout is signed off: run R16's sign-off gave SIGNOFF PASS with 28 checks passed.
+Release 1.3 is signed off: run R16's sign-off gave SIGNOFF PASS with 28 checks passed, and run V4, ``signoff run --release`` on R16's build at commit ca65fc9, gave SIGNOFF PASS with 29 checks passed.
 
 Pins
 ----

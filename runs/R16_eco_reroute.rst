@@ -102,4 +102,18 @@ BUFx2) and the ECO's one delay cell.
 ``estimate-correlation`` compares the global-route stage with the detailed route stage's extraction, not with the
 ECO's route; its setup and hold moves are therefore R15's.
 
+Run V4: release run
+-------------------
+
+Commit ca65fc9 adds R16's runs/signoff.csv, signoff/pending's rows, the run records and the documents to 05059ae,
+and nothing that a stage reads. Run V4 is ``signoff run signoff/nilgiri_itic.toml --release -j 8`` from a fresh
+clone of ca65fc9 on R16's build, with its own output folder (04:09 to 04:35, 26 min). It ended:
+
+.. code-block:: text
+
+   PASS  record       32 of 32 items passed, 0 s
+   SIGNOFF PASS nilgiri_itic: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+Release 1.3 is commit ca65fc9.
+
 Layout picture: runs/layout_R16.png, drawn by ``scripts/layout_png.py`` from the finish stage's DEF.

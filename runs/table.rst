@@ -285,6 +285,17 @@ Placed timing is at SS with ideal clocks, 5% derates and 30 ps of setup uncertai
      - 0 router markers after the ECO's detailed route
      - 41,673
      - R16_eco_reroute
+   * - V4
+     - c775e8f, R16's build, release commit ca65fc9
+     - ``signoff run --release`` on R16's databases
+     - 101,914 on the final layout
+     - 15.0 (sign-off)
+     - 0.0
+     - +12.4 ps (sign-off, worst corner)
+     - none
+     - SIGNOFF PASS, 29 checks with ``record``; nothing open in sign-off
+     - 41,673
+     - R16_eco_reroute
    * - C1, C2, C3, C4
      - a033aa2, flow 3cb81bb, 06a07ec, a8110ef and 3689c5c
      - CI placement, neither timing-driven nor routability-driven (``make ci``; C4 at six threads a job, 19 min 54 s)

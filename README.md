@@ -10,7 +10,7 @@ The routed and filled design of run R16 (release 1.3, RTL c775e8f), drawn by `sc
 
 Release 1.3 is signed off at its targets, with the RTL of c775e8f: a window and a tap read finish, and a window saves its taps, only once the last output beat has transferred on `sd_data` (interface specification, sections "Packet decoder" and "Reset"). Releases 1.0 to 1.2 carry the RTL of a033aa2, in which a reset could let through a tap write queued behind a tap-read response that `sd_ready` held, or the tap save of a window whose status beat it cut. The window takes 13,713 cycles at `LANES` = 3 and 19,345 at `LANES` = 2 (`make sim`, `make sim-lanes2`). The floorplan keeps the core frozen with a033aa2's outline.
 
-Run R15 (record runs/R15_packet_completion.rst), one `make signoff` from a fresh clone of 72dbd74 on an empty build folder, built the new netlist through detailed route with 0 markers and stopped in the ECO, whose incremental detailed route of its one delay cell ended on DRT-1231. From 05059ae on, the ECO routes the block again in detail from the global-route guides wherever it adds a delay cell, and times that route again with threshold swaps. Run R16 (record runs/R16_eco_reroute.rst), `make signoff` from a fresh clone of 05059ae on R15's build (the stages up to detailed route did not run again, since their inputs were equal), gave SIGNOFF PASS with 28 checks passed: setup +15.0 ps at SS, hold +12.4 ps at FF, skew at most 44.7 ps, clock-pin slew 39.6 ps at TT, 101,914 cells, SLVT 0.94%. Every project check and failing case passed beside it except `estimate-correlation`, which misses its clock-arrival, setup-move and hold-move targets and stands in signoff/pending. A `make signoff` of 05059ae on an empty build folder did not run; R16's stages up to detailed route are R15's, built from an empty folder by 72dbd74's scripts, and 05059ae changes only the ECO.
+Run R15 (record runs/R15_packet_completion.rst), one `make signoff` from a fresh clone of 72dbd74 on an empty build folder, built the new netlist through detailed route with 0 markers and stopped in the ECO, whose incremental detailed route of its one delay cell ended on DRT-1231. From 05059ae on, the ECO routes the block again in detail from the global-route guides wherever it adds a delay cell, and times that route again with threshold swaps. Run R16 (record runs/R16_eco_reroute.rst), `make signoff` from a fresh clone of 05059ae on R15's build (the stages up to detailed route did not run again, since their inputs were equal), gave SIGNOFF PASS with 28 checks passed, and run V4 signed off release 1.3, commit ca65fc9, with `signoff run --release`: SIGNOFF PASS with 29 checks passed, `record` among them. R16 gave setup +15.0 ps at SS, hold +12.4 ps at FF, skew at most 44.7 ps, clock-pin slew 39.6 ps at TT, 101,914 cells, SLVT 0.94%. Every project check and failing case passed beside it except `estimate-correlation`, which misses its clock-arrival, setup-move and hold-move targets and stands in signoff/pending. A `make signoff` of 05059ae on an empty build folder did not run; R16's stages up to detailed route are R15's, built from an empty folder by 72dbd74's scripts, and 05059ae changes only the ECO.
 
 Run R8 (record runs/R8_hold_margin.rst) built release 1.1 on an empty build folder. Its closing `make signoff`, from a fresh clone of commit 510b867 on that build, gave SIGNOFF PASS with 28 checks passed, and every project check and failing case passed beside it. The block keeps 10 ps of hold at every corner in both modes (+10.3 ps at FF, +19.2 at TT, +21.9 at SS) and 15 ps of setup at SS (+15.2 ps), and its views carry their derates and pin limits and are checked against the final layout. Run V2 (record runs/V2_release.rst) signed off release 1.1, commit 0053036, with `signoff run --release`: SIGNOFF PASS with 29 checks passed, `record` among them, and nothing open. Release 1.0 (runs R7 and V1) stays as it was signed off.
 
@@ -24,9 +24,10 @@ A release is named by its commit. The repository carries no tags where it is han
 |---|---|---|---|---|
 | 1.0 | 98266f7 | run R7, one `make signoff` from a fresh clone of 6b5435f (record runs/R7_make_signoff.rst) | run V1, `signoff run --release` on R7's build (record runs/V1_release.rst) | SIGNOFF PASS, 29 checks passed, nothing open |
 | 1.1 | 0053036 | run R8, every stage on an empty build folder, then `make signoff` from a fresh clone of 510b867 (record runs/R8_hold_margin.rst) | run V2, `signoff run --release` on R8's build (record runs/V2_release.rst) | SIGNOFF PASS, 29 checks passed, nothing open |
+| 1.3 | ca65fc9 | run R15, one `make signoff` from a fresh clone of 72dbd74 on an empty build folder up to detailed route, then run R16, `make signoff` from a fresh clone of 05059ae on that build from the ECO on (records runs/R15_packet_completion.rst and runs/R16_eco_reroute.rst) | run V4, `signoff run --release` on R16's build (record runs/R16_eco_reroute.rst) | SIGNOFF PASS, 29 checks passed, nothing open in sign-off; the project's estimate-correlation check is open (signoff/pending, `project:` rows) |
 | 1.2 | de1b635 | run R13, one `make signoff` from a fresh clone of 51969be on an empty build folder, then run R14, `make signoff` from a fresh clone of 48914a4 on that build with no stage run again (record runs/R13_make_signoff.rst) | run V3, `signoff run --release` on R13's build (record runs/R13_make_signoff.rst) | SIGNOFF PASS, 29 checks passed, nothing open in sign-off; the project's estimate-correlation check is open (signoff/pending, `project:` rows) |
 
-Between 6b5435f and 98266f7 only documents, run records and project checks changed, and no flow stage or sign-off input reads them. Release 1.1 reruns the routing stages of release 1.0 on the same RTL, floorplan and placement. Between 510b867 and 0053036 only runs/signoff.csv, run records, documents and a report script changed. Between 51969be and 48914a4 only signoff/pending changed, and no stage reads it; between 48914a4 and de1b635 only runs/signoff.csv, run records and the run table. Release 1.1's `signoff/pending` had no row, so no target was open in it. From 48914a4 on, `signoff/pending` holds only the two `project:` rows of the estimate correlation, which signoff does not judge.
+Between 6b5435f and 98266f7 only documents, run records and project checks changed, and no flow stage or sign-off input reads them. Release 1.1 reruns the routing stages of release 1.0 on the same RTL, floorplan and placement. Between 510b867 and 0053036 only runs/signoff.csv, run records, documents and a report script changed. Between 51969be and 48914a4 only signoff/pending changed, and no stage reads it; between 48914a4 and de1b635 only runs/signoff.csv, run records and the run table. Release 1.1's `signoff/pending` had no row, so no target was open in it. From 48914a4 on, `signoff/pending` holds only the `project:` rows of the estimate correlation, which signoff does not judge (two in release 1.2, three in release 1.3). Between 05059ae and ca65fc9 only runs/signoff.csv, signoff/pending, run records, the run table, the layout picture, the README and the integration notes changed, and no stage reads them.
 
 ## Targets
 
